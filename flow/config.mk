@@ -77,8 +77,10 @@ export POST_CTS_TCL           = $(FRU_FLOW)/clock_finish.tcl
 
 # REPAIR
 # On the routed layouts, sign-off's hold slack at FF came out 4.6 to 5.7 ps
-# below the flow's estimate after global routing, so hold is repaired to 10 ps.
-export HOLD_SLACK_MARGIN  = 10
+# below the flow's estimate after global routing. Hold is repaired to 15 ps,
+# so that about 10 ps remain at sign-off for the chip's flat timing, where a
+# block's hold reads a few ps worse than alone.
+export HOLD_SLACK_MARGIN  = 15
 export SETUP_SLACK_MARGIN = 0
 
 # GLOBAL ROUTE

@@ -94,7 +94,11 @@ set queue_width [$master getWidth]
 set center [expr {([$core xMin] + [$core xMax]) / 2}]
 set back [expr {round(4.32 * $dbu)}]
 set channel [expr {round(18.9 * $dbu)}]
-set bottom [expr {[$core yMin] + round(5.4 * $dbu)}]
+# The macros block M2 and M4 over their height, and the flits that cross
+# between the west and east halves pass over them on M6 or under them. At 5.4
+# um above the core edge, global routing ran out of horizontal tracks at the
+# pairs' outer edges, so the strip under them is twice as deep.
+set bottom [expr {[$core yMin] + round(10.8 * $dbu)}]
 set left [expr {$center - $channel / 2 - 2 * $queue_width - $back}]
 
 foreach name $queues index {0 1 2 3} orientation {R0 MY R0 MY} {

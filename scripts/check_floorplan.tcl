@@ -113,6 +113,33 @@ proc source_port {net} {
 }
 
 # Flops whose D input a net reaches through buffers and inverters.
+# The registers behind a net, through buffers and inverters and at most one
+# other gate: its sinks for an input pin, its driver for an output pin.
+proc port_registers {net direction {gates 0}} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {$direction eq "INPUT" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isSequential]} {
+      lappend found $inst
+      continue
+    }
+    set next_gates [expr {[is_repeater $inst] ? $gates : $gates + 1}]
+    if {$next_gates > 1} {
+      continue
+    }
+    foreach next [$inst getITerms] {
+      set onward [expr {$direction eq "INPUT" ? [$next isOutputSignal] : [$next isInputSignal]}]
+      if {$onward && [$next getNet] ne "NULL" && [$next getNet] ne $net} {
+        lappend found {*}[port_registers [$next getNet] $direction $next_gates]
+      }
+    }
+  }
+  return $found
+}
+
 proc flops_fed_by {net depth} {
   set flops {}
   if {$net eq "NULL" || $depth > 64} {
@@ -580,11 +607,10 @@ check routing_layers {
 
 # PLACEMENT REGION
 check region {
-  set groups [$block getGroups]
-  if {[llength $groups] != 1} {
-    error "[llength $groups] placement groups, 1 expected"
+  set group [$block findGroup file_group]
+  if {$group eq "NULL"} {
+    error "no placement group file_group"
   }
-  set group [lindex $groups 0]
   set boxes [[$group getRegion] getBoundaries]
   if {[llength $boxes] != 1} {
     error "the region has [llength $boxes] boxes, 1 expected"
@@ -638,6 +664,56 @@ check region {
     [format "%d file and lane adder cells, bounding box %.1f x %.1f um = %.1f%% of the core (at most 25%%), region %.1f%%, %d outside it, %d not in its group, between W1 and W2: %s" \
       $matched [expr {($x1 - $x0) / double($dbu)}] [expr {($y1 - $y0) / double($dbu)}] $share $region_share \
       $outside $missing [expr {$central ? "yes" : "no"}]]
+}
+
+# PORT REGISTERS
+# Every register behind a router port pin (through at most one gate) must lie
+# in its port's group and box, which stands over that port's pins.
+check port_registers {
+  set faults {}
+  set counted 0
+  foreach port {in0 in1 out0 out1 in2 in3} {
+    set group [$block findGroup ${port}_group]
+    if {$group eq "NULL"} {
+      lappend faults "$port: no group"
+      continue
+    }
+    set boxes [[$group getRegion] getBoundaries]
+    if {[llength $boxes] != 1} {
+      lappend faults "$port: [llength $boxes] boxes"
+      continue
+    }
+    set box [lindex $boxes 0]
+    set pins_x0 [$die xMax]
+    set pins_x1 [$die xMin]
+    set registers {}
+    foreach bterm [$block getBTerms] {
+      set name [$bterm getName]
+      if {$name ni [list ${port}_valid ${port}_credit] && ![string match "${port}_flit\\\[*\\\]" $name]} {
+        continue
+      }
+      set pin [$bterm getBBox]
+      set pins_x0 [expr {min($pins_x0, [$pin xMin])}]
+      set pins_x1 [expr {max($pins_x1, [$pin xMax])}]
+      lappend registers {*}[port_registers [$bterm getNet] [$bterm getIoType]]
+    }
+    set registers [lsort -unique $registers]
+    if {[llength $registers] != 130} {
+      lappend faults "$port: [llength $registers] registers"
+    }
+    if {[$box xMin] < $pins_x0 - 1 * $dbu || [$box xMax] > $pins_x1 + 1 * $dbu} {
+      lappend faults "$port: box [um [$box xMin]] to [um [$box xMax]] beyond its pins [um $pins_x0] to [um $pins_x1]"
+    }
+    foreach inst $registers {
+      incr counted
+      set cell [$inst getBBox]
+      if {[$inst getGroup] ne $group || [$cell xMin] < [$box xMin] || [$cell xMax] > [$box xMax] || [$cell yMin] < [$box yMin] || [$cell yMax] > [$box yMax]} {
+        lappend faults "[$inst getName] outside ${port}_group"
+      }
+    }
+  }
+  list [expr {[llength $faults] == 0 && $counted == 780}] \
+    [expr {[llength $faults] ? "[llength $faults] faults, first [lrange $faults 0 2]" : "$counted port registers in their ports' boxes over their pins"}]
 }
 
 # SCAN

@@ -35,6 +35,15 @@ switch $::env(FAULT) {
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM
   }
+  moved_port_register {
+    # One port register of ingress 0 moved 100 um east, out of its port's box.
+    set inst [$block findInst {g_ingress\[0\].u_ingress.port_flit\[5\]$_DFF_P_}]
+    if {$inst eq "NULL"} {
+      error "no port register g_ingress\[0\].u_ingress.port_flit\[5\]"
+    }
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + 100 * [$block getDbUnitsPerMicron]}] $y
+  }
   default {
     error "unknown fault $::env(FAULT)"
   }
