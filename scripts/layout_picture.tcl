@@ -13,7 +13,7 @@ save_image -resolution 0.3 -display_option {Nets/Power false} -display_option {N
 
 # FILE AND ADDER REGION
 set block [ord::get_db_block]
-set region [lindex [$block getRegions] 0]
+set region [$block findRegion file_region]
 set box [lindex [$region getBoundaries] 0]
 set dbu [$block getDbUnitsPerMicron]
 set margin 4.0
