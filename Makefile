@@ -37,6 +37,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 SIGNOFF = signoff run signoff/fru.toml -j 4
+SIGNOFF_ARGS ?=
 
 .PHONY: all sim model synth floorplan place equiv early throughput ci signoff final handoff scan picture drop_map clean FORCE
 all: place
@@ -210,7 +211,7 @@ $(BUILD)/final_floorplan.pass: $(FLOW_RESULTS)/6_final.odb $(FLOORPLAN_CHECK)
 signoff: $(SYNTH_DIR)/fru.v $(FINAL_DIR)/fru.def $(FINAL_DIR)/fru.gds $(BUILD)/final_floorplan.pass
 	$(MAKE) --no-print-directory scan
 	$(MAKE) --no-print-directory sim
-	$(SIGNOFF)
+	$(SIGNOFF) $(SIGNOFF_ARGS)
 
 # HAND-OFF
 # The routed block's views for chip integration. Each corner's Liberty is written in a session
@@ -288,11 +289,13 @@ clean:
 	rm -rf $(BUILD) build/sim build/throughput
 
 # LAYOUT PICTURES
-# doc/fru_layout.png and doc/fru_file_region.png are made by scripts/layout_picture.tcl from the final DEF.
-picture: $(FINAL_DIR)/fru.def scripts/layout_picture.tcl
+# doc/fru_layout.png and doc/fru_file_region.png are made by scripts/layout_picture.tcl from the
+# final DEF, and doc/fru_units.png, the placement coloured by unit, by scripts/unit_map.py.
+picture: $(FINAL_DIR)/fru.def scripts/layout_picture.tcl scripts/unit_map.py
 	PICTURE_DEF=$(FINAL_DIR)/fru.def PICTURE_DIR=doc QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit scripts/layout_picture.tcl > build/picture.log 2>&1 \
 	  || { tail -20 build/picture.log; exit 1; }
+	python3 scripts/unit_map.py $(FINAL_DIR)/fru.def doc/fru_units.png
 
 # The drop map is drawn from the per-pin voltages of the last whole sign-off run.
 drop_map: build/signoff/fru/ir/VDD.voltage.csv scripts/drop_map.py
