@@ -3,7 +3,7 @@ Runs
 
 One row a run that decided something. Setup is the worst setup slack at SS, TNS the total negative
 slack at SS and hold the worst hold slack at FF, all in ps. Overflow counts gcell edges over
-capacity after global routing. Area is the standard-cell area without macros (for P7 and P7b the
+capacity after the first global route. Area is the standard-cell area without macros (for P7 and P7b the
 flow's design area less the 6,741.5 um2 of macros).
 
 ====== =============================== ========= ======== ======= ============ ====== ============ ==========================
@@ -16,11 +16,22 @@ SO1    Whole sign-off of R8            +29.5     0        +5.1    -            0
 F1     Routed, GDS (``make final``)    +53.0     0        +7.5    3 edges      0      8,363        signoff-so2.rst
 SO2    Whole sign-off of F1            +53.0     0        +7.5    -            0      8,363        signoff-so2.rst
 T1     Workload at 8, 16, 24 entries   -         -        -       -            -      -            below
+SO3    ``make signoff``, clean clone   +53.0     0        +7.5    3 edges      0      8,363        signoff-so4.rst
+E1     Routed, port registers boxed    +62.2     0        +8.7    46 edges     0      -            port-regions.rst
+E2     Routed, ingress units boxed     +41.3     0        +5.9    11 edges     0      -            port-regions.rst
+F2     Routed, GDS (``make final``)    +52.9     0        +11.8   0 edges      0      8,609        port-regions.rst
+H1     F2 with HB delay cells          +40.7     0        +11.3   0 edges      0      -            port-regions.rst
+SO4    ``make signoff`` of F2, clean   +52.9     0        +11.8   0 edges      0      8,609        signoff-so4.rst
 ====== =============================== ========= ======== ======= ============ ====== ============ ==========================
 
-R8, SO1, F1 and SO2 give sign-off's slack on the extracted layout. P7 and P7b give the flow's
-slack after detailed placement with ideal clocks. SO1 failed the rtl check (its layout was older
-than the RTL) and had no recorded figures; SO2 passed every check.
+R8, SO1, F1, SO2, SO3, F2 and SO4 give sign-off's slack on the extracted layout. P7 and P7b give
+the flow's slack after detailed placement with ideal clocks, and E1, E2 and H1 the flow's final
+report on the extracted layout (sign-off was not run on them). In F2, 3 edges by one track are over
+capacity after the repair that follows global routing, and detailed routing clears them. SO1 failed
+the rtl check (its layout was older than the RTL) and had no recorded figures; SO2 passed every
+check. SO3 rebuilt F1's commit from a
+clean clone with ``make signoff`` and gave the same layout and figures as SO2. SO4 did the same for
+F2, the current layout, with ``--record``, which wrote ``runs/signoff.csv``.
 
 T1 is ``make throughput`` with the workload run of the bench: 1,314 partials per 1,000 cycles at 8
 file entries, 1,346 at 16 (the sign-off bench) and 1,373 at 24, against at least 1,200.

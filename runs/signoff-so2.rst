@@ -44,8 +44,8 @@ Other figures
   latest registers are the file's, whose leaf buffers stand outside the region.
 * Static IR drop: 2.56% (17.9 mV) on VDD and 2.38% (16.7 mV) on VSS at the typical corner, with the
   workload's activity and the specification's macro powers, the block fed over its M9 pins. The worst
-  point lies in the channel between the two pairs of queue macros (``doc/fru_ir_drop_vdd.png``, drawn
-  by ``make drop_map``). The chip's grid up to the block's pins adds to this figure.
+  point lies in the channel between the two pairs of queue macros (drawn by ``make drop_map``; the
+  map in ``doc/`` is now that of run SO4). The chip's grid up to the block's pins adds to this figure.
 * Power 57.8 mW in the workload run, of which 40.6 mW are the macros' estimates and 1.1 mW leakage.
 * 49,241 placed cells (taps and fill excluded), 59.4% utilization, 616,088 um of signal wire, 0
   router violations, 0 DRC violations.
