@@ -243,9 +243,9 @@ The tree uses LVT buffers from BUFx4 to BUFx16f under a BUFx24 root, with clock 
 M5 and a skew bound of 55 ps, and a non-default rule (double spacing) on the root net only. Each SRAM
 clock pin gets a BUFx8 beside it, fed from the level of the register tree that arrives about 50 ps
 before the register mean at SS. The queue macros stay behind their own clock gate. On the routed
-block (run F1) the registers' clock arrivals at SS span 230 to 310 ps around a mean of 254 ps, the
-router-port registers lie within 24 ps of the mean (the bar is 47 ps), and the clock slew at TT is
-50 ps (limit 60).
+block (run F2) the registers' clock arrivals at SS span 220 to 299 ps around a mean of 245 ps, and
+the router-port registers lie within 24 ps of the mean (the bar is 47 ps), by the flow's own clock
+report.
 
 The layout flow times ``scan_en`` as a free input with a multicycle of six clock periods for setup
 and five for hold, under its own constraints file. This lets the flow repair hold on the scan paths,
@@ -301,7 +301,7 @@ Core at 52% utilization                                          25,612
 
 At 2.2:1 this gives 237.3 x 107.9 um. The core is snapped to a grid of 0.432 x 2.16 um, on which the
 site, the rows and the M4 and M5 tracks all fall, and is 237.168 x 108.0 um at (2.16, 2.16). The die
-is 241.488 x 112.32 um (27,124 um2). The routed block is at 59.3% utilization.
+is 241.488 x 112.32 um (27,124 um2). The routed block (run F2) is at 60.3% utilization.
 
 ::
 
@@ -323,16 +323,24 @@ is 241.488 x 112.32 um (27,124 um2). The routed block is at 59.3% utilization.
   file. Bank b's B0 and B1 lie at its SRAM's pin edge. Wires cross the SRAMs on M5 to M7.
 * The window SRAMs are 84 um tall and leave a band of about 24 um along the south edge. The queue
   register files are 33.6 um tall, so they stand upright in the centre column below the file, as
-  two back-to-back pairs with their pins facing outward. Turned by 90 degrees, 208 to 632 of their
+  two back-to-back pairs with their pins facing outward, 10.8 um above the core edge. They block M2
+  and M4 over their height, so the flits that cross between the two halves pass over them on M6 or
+  under them. With 5.4 um under them, global routing ran out of horizontal tracks at the pairs'
+  outer edges (run E2 in the run table). Turned by 90 degrees, 208 to 632 of their
   pins had no access point, because the pins lie between the ends of the macro's own M4 supply
   rails. Their pin columns sit midway between M5 tracks, which removed 694 spacing violations
   against the rails.
 * The file and the 12 lane adders form one contiguous region in the centre. Its bounding box must be
-  at most 25% of the core area, checked on the placed database. The region is 56.9 x 67.0 um, 14.9%
-  of the core, and holds 12,314 cells. Every cell that lies inside it joins its group before each
+  at most 25% of the core area, checked on the placed database. The region is 56.9 x 61.6 um, 13.7%
+  of the core, and holds about 11,600 cells. Every cell that lies inside it joins its group before each
   detailed placement, or the detailed placer pushes the B2 logic out and the loop loses about 30 ps.
-* The ingress port registers and skid buffers sit above their pins at the two ends. The crossbar and
-  bank queues fill the south band between them and the queues.
+* Each router port has a placement region over its own pins, 37.2 um wide, that holds the port's 130
+  registers. For an ingress port it holds the whole unit (port register, skid FIFO and credit logic)
+  and is 13.5 um deep, so the flits cross the block once, from the FIFO heads to the crossbar. For an
+  egress port it holds the output and credit registers, in a strip 2.7 um deep under the queue
+  macros. Without these regions the placer sliced the crossbar by bit along the south edge and left
+  port registers up to 190 um from their pins. The crossbar and bank queues fill the south band
+  between the ingress regions and reach up beside the bank zones.
 * The south edge holds the 780 router pins in the router's port order, given in *FRU integration
   notes*, at a pitch of 0.288 um, alternating M5 and M7. The 19 clock, reset and scan pins are on the north
   edge.
@@ -342,7 +350,8 @@ RTL freeze
 
 The RTL is frozen with the layout F1, which passed a whole sign-off run (SO2). From then on the
 outline and the sizing parameter below stay fixed, and an RTL change needs a reason from a report, a
-review or a failing test.
+review or a failing test. The later layout F2 (whole sign-off run SO4) changed only the floor plan
+inside this outline and the flow's settings.
 
 =================== ==============================================================
 Item                Frozen value
