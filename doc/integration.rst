@@ -83,7 +83,7 @@ them as it goes.
 ======================= ==================================================================
 View                    Content
 ======================= ==================================================================
-GDS                     Final layout of the block
+GDS                     Final layout of the block, with the eight SRAM macros as empty cells
 LEF                     Outline, 799 signal pins, obstructions on M1 to M9, supply pins on M9
 Liberty                 Timing models at SS, TT and FF
 Pin-order file          South edge order, as above
@@ -92,6 +92,10 @@ SPEF                    Extracted parasitics of the final layout (the kit has on
 SDC                     One for each mode, ``func`` and ``shift``
 README                  Final Vt mix and static IR drop figures
 ======================= ==================================================================
+
+The kit gives the SRAM macros (``fakeram_256x128``, ``fakeregfile_128x64``) no layout, so the block's
+GDS holds each as an empty cell of that name, placed where the DEF places it. The chip's GDS merge
+must put the macros' layout into those cells.
 
 The block's static IR drop is measured from its own M9 supply pins. The drop in the chip's grid up
 to those pins adds to it, so the chip's budget for the grid must leave room for the block's.
