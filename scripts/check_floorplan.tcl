@@ -728,15 +728,73 @@ check port_registers {
 # SPARE CELLS
 # Spares come in groups named spare_*: inputs on the group's tie-low cells, flop clocks on the
 # clock tree, outputs open, about 1 to 2% of the placed cells, and none in a placement region.
+# A fix marks each spare that it puts to use with a sixth field "used" in the spare list, and
+# such a spare must have an input off the tie cells or a loaded output instead.
 proc is_spare {inst} {
   string match spare_* [$inst getName]
 }
 
+# SPARE_LIST is the marked list beside the final layout. A placed design has no list yet, and
+# is given SPARE_LIST=none, which holds every spare to the rules of an unused one.
+proc spare_list {} {
+  if {[info exists ::spares_listed]} {
+    return $::spares_listed
+  }
+  if {![info exists ::env(SPARE_LIST)] || [string trim $::env(SPARE_LIST)] eq ""} {
+    error "SPARE_LIST is not given"
+  }
+  set path $::env(SPARE_LIST)
+  set listed [dict create]
+  if {$path ne "none"} {
+    set file [open $path]
+    set lines [split [read $file] "\n"]
+    close $file
+    foreach line $lines {
+      if {[regexp {^\s*(#|$)} $line]} {
+        continue
+      }
+      if {![regexp {^(\S+)\s+(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+\S+(?:\s+(used))?\s*$} $line -> name cell used]} {
+        error "cannot read spare list line '$line'"
+      }
+      if {[dict exists $listed $name]} {
+        error "$name is listed twice in $path"
+      }
+      dict set listed $name [list $cell [expr {$used ne ""}]]
+    }
+    if {[dict size $listed] == 0} {
+      error "no spare cell in $path"
+    }
+  }
+  set ::spares_listed [list $path $listed]
+  return $::spares_listed
+}
+
+proc is_used {inst} {
+  set listed [lindex [spare_list] 1]
+  set name [$inst getName]
+  expr {[dict exists $listed $name] && [lindex [dict get $listed $name] 1]}
+}
+
+# Sinks of a net other than the inputs of unused spares: ports and cell inputs.
+proc loads_of {net} {
+  set loads [llength [lsearch -all [lmap bterm [$net getBTerms] {$bterm getIoType}] OUTPUT]]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && !([is_spare $inst] && ![is_used $inst])} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
 check spare_cells {
+  lassign [spare_list] path listed
   set faults {}
   set cells 0
   set spares 0
   set flops 0
+  set used 0
+  set found [dict create]
   set boxes {}
   foreach region [$block getRegions] {
     lappend boxes {*}[$region getBoundaries]
@@ -751,6 +809,17 @@ check spare_cells {
       continue
     }
     incr spares
+    set name [$inst getName]
+    dict set found $name 1
+    if {$path ne "none"} {
+      if {![dict exists $listed $name]} {
+        lappend faults "$name is not in the spare list"
+      } elseif {[lindex [dict get $listed $name] 0] ne [$master getName]} {
+        lappend faults "$name is [$master getName], listed as [lindex [dict get $listed $name] 0]"
+      }
+    }
+    set marked [is_used $inst]
+    set active 0
     set tie [regexp {^TIELO} [$master getName]]
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
@@ -759,28 +828,45 @@ check spare_cells {
       }
       set net [$iterm getNet]
       if {[$mterm getIoType] eq "OUTPUT"} {
-        if {$tie && $net ne "NULL"} {
+        if {$marked} {
+          if {$net ne "NULL" && [loads_of $net] > 0} {
+            set active 1
+          }
+        } elseif {$tie && $net ne "NULL"} {
           foreach load [$net getITerms] {
             if {![is_spare [$load getInst]]} {
-              lappend faults "[$inst getName] ties [[$load getInst] getName]"
+              lappend faults "$name ties [[$load getInst] getName]"
             }
           }
         } elseif {!$tie && $net ne "NULL"} {
-          lappend faults "[$inst getName]/[$mterm getName] is connected"
+          lappend faults "$name/[$mterm getName] is connected"
         }
       } elseif {$net eq "NULL"} {
-        lappend faults "[$inst getName]/[$mterm getName] is open"
+        lappend faults "$name/[$mterm getName] is open"
       } elseif {[$mterm getName] eq "CLK"} {
         incr flops
         set driver [driver_of $net]
         if {$driver eq "NULL" ? [llength [$net getBTerms]] == 0 : [regexp {^TIE} [[$driver getMaster] getName]]} {
-          lappend faults "[$inst getName]/CLK is not on the clock"
+          lappend faults "$name/CLK is not on the clock"
         }
       } else {
         set driver [driver_of $net]
-        if {$driver eq "NULL" || ![is_spare $driver] || ![regexp {^TIELO} [[$driver getMaster] getName]]} {
-          lappend faults "[$inst getName]/[$mterm getName] is not tied low by a spare tie cell"
+        if {$driver ne "NULL" && [is_spare $driver] && [regexp {^TIELO} [[$driver getMaster] getName]]} {
+          continue
         }
+        if {!$marked} {
+          lappend faults "$name/[$mterm getName] is not tied low by a spare tie cell"
+        } elseif {$driver eq "NULL" && "INPUT" ni [lmap bterm [$net getBTerms] {$bterm getIoType}]} {
+          lappend faults "$name/[$mterm getName] is undriven"
+        } else {
+          set active 1
+        }
+      }
+    }
+    if {$marked} {
+      incr used
+      if {!$active} {
+        lappend faults "$name is marked used, but its inputs are tied and its outputs open"
       }
     }
     set box [$inst getBBox]
@@ -788,8 +874,13 @@ check spare_cells {
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     foreach boundary $boxes {
       if {$x >= [$boundary xMin] && $x < [$boundary xMax] && $y >= [$boundary yMin] && $y < [$boundary yMax]} {
-        lappend faults "[$inst getName] lies in a placement region"
+        lappend faults "$name lies in a placement region"
       }
+    }
+  }
+  foreach name [dict keys $listed] {
+    if {![dict exists $found $name]} {
+      lappend faults "$name is listed, but not in the layout"
     }
   }
   set share [expr {$cells ? 100.0 * $spares / $cells : 0}]
@@ -799,9 +890,11 @@ check spare_cells {
   if {$flops == 0} {
     lappend faults "no spare flops"
   }
+  set source [expr {$path eq "none" ? "no spare list" : "all listed in [file tail $path]"}]
   list [expr {[llength $faults] == 0}] \
     [expr {[llength $faults] ? "[llength $faults] faults, first [lrange $faults 0 2]" : \
-      [format "%d spare cells (%d flops), %.2f%% of %d cells, inputs tied, outputs open, none in a region" $spares $flops $share $cells]}]
+      [format "%d spare cells (%d flops), %.2f%% of %d cells, %d marked used and in use, the others' inputs tied and outputs open, none in a region, %s" \
+        $spares $flops $share $cells $used $source]}]
 }
 
 # SCAN
@@ -826,7 +919,7 @@ check scan_enable {
   set gates 0
   foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
-    if {[is_spare $inst]} {
+    if {[is_spare $inst] && ![is_used $inst]} {
       continue
     } elseif {[regexp {^SDF} $master_name]} {
       incr flops
@@ -894,17 +987,39 @@ check scan_chains {
     lappend lengths $length
   }
 
+  # Used spare flops count as scan flops, and unused ones must stay off the chains.
   set total 0
+  set missing 0
+  set used 0
+  set unused 0
   foreach inst [$block getInsts] {
-    if {[regexp {^SDF} [[$inst getMaster] getName]] && ![is_spare $inst]} {
-      incr total
+    if {![regexp {^SDF} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set chained [dict exists $seen $inst]
+    if {[is_spare $inst] && ![is_used $inst]} {
+      incr unused
+      if {$chained} {
+        lappend faults "spare flop [$inst getName] is on a chain, but not marked used"
+      }
+      continue
+    }
+    incr total
+    if {[is_spare $inst]} {
+      incr used
+      if {!$chained} {
+        lappend faults "used spare flop [$inst getName] is on no chain"
+      }
+    }
+    if {!$chained} {
+      incr missing
     }
   }
   if {[llength $scan_in] != 8} {
     lappend faults "[llength $scan_in] scan inputs, 8 expected"
   }
-  if {[dict size $seen] != $total} {
-    lappend faults "[expr {$total - [dict size $seen]}] of $total scan flops on no chain"
+  if {$missing > 0} {
+    lappend faults "$missing of $total scan flops on no chain"
   }
   set spread [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] : 0}]
   if {$spread > 4} {
@@ -915,7 +1030,7 @@ check scan_chains {
   }
   list [expr {[llength $faults] == 0}] \
     [expr {[llength $faults] ? [join [lrange $faults 0 3] {, }] : \
-      "[llength $lengths] chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops cover all $total scan flops but the spares, each inverting, none ending on one of the [llength $synchronizer] reset synchronizer stages"}]
+      "[llength $lengths] chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops cover all $total scan flops, of which $used are used spares, and none of the $unused unused spares, each inverting, none ending on one of the [llength $synchronizer] reset synchronizer stages"}]
 }
 
 if {$failures > 0} {
