@@ -16,8 +16,11 @@ proc result {name ok text} {
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
 read_lef $::env(BLOCK_LEF)
-read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
-read_liberty $::env(BLOCK_LIB)
+define_corners SS FF
+foreach corner {SS FF} {
+  read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_RVT_${corner}_nldm_220123.lib
+  read_liberty -corner $corner $::env(BLOCK_LIB_$corner)
+}
 read_verilog $here/router_edge.v
 link_design router_edge
 
@@ -123,7 +126,7 @@ foreach {name from to} {wire_in u_launch/QN u_fru/in0_valid wire_out u_fru/out0_
     [format "%s to %s %.3f um, limit %.1f um" $from $to $length $wire_limit]
 }
 
-# TIMING CHECK AT SS
+# TIMING CHECK
 create_clock -name clk -period 943 [get_ports clk]
 source $platform/setRC.tcl
 estimate_parasitics -placement
@@ -131,19 +134,23 @@ estimate_parasitics -placement
 # With an ideal clock the timer takes the block's insertion delay (its clock tree path arcs) off its
 # clk pin, as a top tree that balances the router registers with the block's registers would. With a
 # propagated clock and no tree, the router register and the block pin see the same edge and the arcs
-# count the block's latency in full. Setup slack is what is left of the period with the register
-# directly at the pin and must not be negative in either case. Hold slack is what the top's hold repair
-# has to make up on that wire, so it only has to exist and be finite.
-proc edge_path {name delay from to pin} {
-  set ends [find_timing_paths -from $from -to $to -path_delay $delay]
+# count the block's latency in full. Setup is timed at SS and hold at SS and FF. Setup must not be
+# negative in either case, and hold not with the ideal clock. A negative hold slack with the
+# propagated clock is what the chip's tree must add to the router register's clock, or its hold
+# repair to that wire, so it is reported and does not fail the test.
+set hold_slack [dict create]
+
+proc edge_path {name delay corner from to pin} {
+  global hold_slack
+  set ends [find_timing_paths -from $from -to $to -path_delay $delay -corner $corner]
   if {[llength $ends] == 0} {
-    result $name 0 "no constrained path from $from to $to"
+    result $name 0 "no constrained path from $from to $to at $corner"
     return
   }
   set end [lindex $ends 0]
   set slack [get_property $end slack]
   if {![string is double -strict $slack] || abs($slack) > 1e6} {
-    result $name 0 "slack $slack is not finite"
+    result $name 0 "slack $slack at $corner is not finite"
     return
   }
   set arrival ""
@@ -153,28 +160,53 @@ proc edge_path {name delay from to pin} {
     }
   }
   if {![string is double -strict $arrival]} {
-    result $name 0 "no arrival at $pin"
+    result $name 0 "no arrival at $pin at $corner"
     return
   }
   set launch [expr {$arrival - [sta::time_sta_ui [$end source_clk_latency]]}]
   set check [sta::time_sta_ui [$end margin]]
   set capture [sta::time_sta_ui [$end target_clk_delay]]
   set role [expr {$delay eq "max" ? "setup" : "hold"}]
-  result $name [expr {$delay eq "min" || $slack >= 0}] \
-    [format "slack %.2f ps, %s to %s %.2f ps, %s of %s %.2f ps, capture clock %.2f ps" \
-      $slack $from $pin $launch $role $to $check $capture]
+  if {$role eq "hold"} {
+    dict set hold_slack $name $slack
+  }
+  set ok [expr {$slack >= 0 || [string match hold_*_propagated_* $name]}]
+  result $name $ok \
+    [format "slack %.2f ps at %s, %s to %s %.2f ps, %s of %s %.2f ps, capture clock %.2f ps" \
+      $slack $corner $from $pin $launch $role $to $check $capture]
 }
 
 foreach mode {ideal propagated} {
   if {$mode eq "propagated"} {
     set_propagated_clock [all_clocks]
   }
-  edge_path setup_in_$mode max u_launch/CLK u_fru/in0_valid u_fru/in0_valid
-  edge_path hold_in_$mode min u_launch/CLK u_fru/in0_valid u_fru/in0_valid
-  edge_path setup_out_$mode max u_fru/clk u_capture/D u_fru/out0_valid
-  edge_path hold_out_$mode min u_fru/clk u_capture/D u_fru/out0_valid
-  report_checks -from u_launch/CLK -to u_fru/in0_valid -path_delay min_max -fields {slew cap} -digits 2
-  report_checks -from u_fru/clk -to u_capture/D -path_delay min_max -fields {slew cap} -digits 2
+  edge_path setup_in_${mode}_SS max SS u_launch/CLK u_fru/in0_valid u_fru/in0_valid
+  edge_path setup_out_${mode}_SS max SS u_fru/clk u_capture/D u_fru/out0_valid
+  foreach corner {SS FF} {
+    edge_path hold_in_${mode}_$corner min $corner u_launch/CLK u_fru/in0_valid u_fru/in0_valid
+    edge_path hold_out_${mode}_$corner min $corner u_fru/clk u_capture/D u_fru/out0_valid
+  }
+  report_checks -from u_launch/CLK -to u_fru/in0_valid -path_delay min_max -corner SS -fields {slew cap} -digits 2
+  report_checks -from u_fru/clk -to u_capture/D -path_delay min_max -corner SS -fields {slew cap} -digits 2
+  report_checks -from u_launch/CLK -to u_fru/in0_valid -path_delay min -corner FF -fields {slew cap} -digits 2
+  report_checks -from u_fru/clk -to u_capture/D -path_delay min -corner FF -fields {slew cap} -digits 2
+}
+
+# HOLD SUMMARY
+puts [format "%-28s %9s %9s" "hold slack (ps)" SS FF]
+foreach mode {ideal propagated} {
+  foreach {port key} {in0_valid in out0_valid out} {
+    set row [format "%-28s" "hold $port $mode"]
+    foreach corner {SS FF} {
+      set name hold_${key}_${mode}_$corner
+      if {[dict exists $hold_slack $name]} {
+        append row [format " %9.2f" [dict get $hold_slack $name]]
+      } else {
+        append row [format " %9s" none]
+      }
+    }
+    puts $row
+  }
 }
 
 if {$failures > 0} {

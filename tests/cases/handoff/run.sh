@@ -1,18 +1,23 @@
 #!/bin/bash
-# usage: run.sh LEF LIB PIN_ORDER OUTDIR
+# usage: run.sh LEF SS_LIB FF_LIB PIN_ORDER OUTDIR
 # The views must pass the consumer test, and a LEF with one pin moved must fail it on the pin check.
 set -u
+if [ $# -ne 5 ]; then
+  echo "usage: $0 LEF SS_LIB FF_LIB PIN_ORDER OUTDIR" >&2
+  exit 2
+fi
 : "${OPENROAD_EXE:?OPENROAD_EXE must name the place and route executable}"
 : "${FLOW_HOME:?FLOW_HOME must name the flow folder with the asap7 platform}"
 here=$(cd "$(dirname "$0")" && pwd)
 lef=$(realpath "$1")
-lib=$(realpath "$2")
-pin_order=$(realpath "$3")
-mkdir -p "$4"
-out=$(cd "$4" && pwd)
+ss_lib=$(realpath "$2")
+ff_lib=$(realpath "$3")
+pin_order=$(realpath "$4")
+mkdir -p "$5"
+out=$(cd "$5" && pwd)
 
 consumer() {
-  BLOCK_LEF="$1" BLOCK_LIB="$lib" PIN_ORDER="$pin_order" \
+  BLOCK_LEF="$1" BLOCK_LIB_SS="$ss_lib" BLOCK_LIB_FF="$ff_lib" PIN_ORDER="$pin_order" \
     "$OPENROAD_EXE" -no_init -exit -threads 2 "$here/consumer.tcl"
 }
 
@@ -26,6 +31,7 @@ else
   echo "FAIL views: $(grep -m1 '^FAIL' "$out/views.log" || tail -n 1 "$out/views.log")"
   failed=$((failed + 1))
 fi
+grep '^hold ' "$out/views.log"
 
 # MOVED PIN
 # in0_valid goes ten pitches east, onto the place of in0_flit[9].
