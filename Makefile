@@ -39,7 +39,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 SIGNOFF = signoff run signoff/fru.toml -j 4
 SIGNOFF_ARGS ?=
 
-.PHONY: all sim model synth floorplan place equiv early throughput ci signoff final handoff update_handoff scan picture vt_mix drop_map clean FORCE
+.PHONY: eco_src eco_sim eco_synth eco_layout eco_equiv eco_signoff eco_paths eco_cases all sim model synth floorplan place equiv early throughput ci signoff final handoff update_handoff scan picture vt_mix drop_map clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -53,17 +53,22 @@ $(1): FORCE $(2)
 endef
 
 # SIMULATION
-sim: $(RTL_FILES) $(BENCH_FILES) $(MODEL_FILES)
-	@mkdir -p build/sim
-	printf '%s\n' $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES) > build/sim/files.f
-	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
+# $(call bench_runs,DESIGN_FILE,OUT_DIR,FILES): every run of a design file's bench
+define bench_runs
+	@mkdir -p $(2)
+	printf '%s\n' $(3) > $(2)/files.f
+	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(1) \
 	  | while read -r run; do \
 	      name=$$(echo "$$run" | tr -cs 'a-zA-Z0-9' '_'); \
 	      echo "sim $$run"; \
-	      $(call simulate,build/sim/files.f,fru_tb) $$run +period_ns=0.943 > build/sim/$$name.log 2>&1 \
-	        || { tail -20 build/sim/$$name.log; exit 1; }; \
-	      tail -1 build/sim/$$name.log | grep -qx 'BENCH PASS' || { tail -20 build/sim/$$name.log; exit 1; }; \
+	      $(call simulate,$(2)/files.f,fru_tb) $$run +period_ns=0.943 > $(2)/$$name.log 2>&1 \
+	        || { tail -20 $(2)/$$name.log; exit 1; }; \
+	      tail -1 $(2)/$$name.log | grep -qx 'BENCH PASS' || { tail -20 $(2)/$$name.log; exit 1; }; \
 	    done
+endef
+
+sim: $(RTL_FILES) $(BENCH_FILES) $(MODEL_FILES)
+	$(call bench_runs,design.json,build/sim,$(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES))
 
 model:
 	$(MAKE) -C model
@@ -155,6 +160,125 @@ build/throughput/acc%/figure.txt: $(RTL_FILES) $(BENCH_FILES) $(MODEL_FILES)
 
 throughput: $(foreach entries,$(THROUGHPUT_ENTRIES),build/throughput/acc$(entries)/figure.txt)
 
+# ECO 1
+# A metal-only fix of the released layout F4, for router buffers of up to 511 flits. The RTL and
+# bench changes are patches in eco/, applied to a copy of the sources under build/eco1/src, which
+# eco/design.json lists. The frozen design's sources and flow settings stay as they are, so that
+# the targets above still rebuild F4.
+ECO_BUILD := build/eco1
+ECO_SRC := $(ECO_BUILD)/src
+ECO_DESIGN := eco/design.json
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+eco_list = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))$(1)))')
+ECO_RTL_FILES := $(call eco_list,["files"])
+ECO_BENCH_FILES := $(call eco_list,["bench"]["files"])
+ECO_SYNTH_DIR := $(ECO_BUILD)/synth
+
+# PATCHED SOURCES
+# A patch must apply exactly, without fuzz, or the copy is not made.
+$(eval $(call content_stamp,$(ECO_BUILD)/src.sha,$(RTL_FILES) $(BENCH_FILES) $(ECO_PATCHES),))
+
+$(ECO_SRC)/applied: $(ECO_BUILD)/src.sha
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	  echo "apply $$patch"; \
+	  patch -d $(ECO_SRC) -p1 -F0 -N --batch --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	touch $@
+
+$(ECO_RTL_FILES) $(ECO_BENCH_FILES): $(ECO_SRC)/applied ;
+
+eco_src: $(ECO_SRC)/applied
+
+eco_sim: $(ECO_RTL_FILES) $(ECO_BENCH_FILES) $(MODEL_FILES)
+	$(call bench_runs,$(ECO_DESIGN),$(ECO_BUILD)/sim,$(ECO_RTL_FILES) $(MODEL_FILES) $(ECO_BENCH_FILES))
+
+# PATCHED NETLIST
+# The patched RTL through the frozen synthesis script. Sign-off proves the fixed layout equal to it.
+$(eval $(call content_stamp,$(ECO_SYNTH_DIR)/inputs.sha,$(ECO_DESIGN) $(ECO_RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,$(SYNTH_VERSION)))
+
+$(ECO_SYNTH_DIR)/fru.v: $(ECO_SYNTH_DIR)/inputs.sha
+	rm -rf $(ECO_SYNTH_DIR)/stages
+	$(call synthesize,$(ECO_SYNTH_DIR),$(FUNC_SDC),$(ECO_RTL_FILES)) > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+	sed -n '2,6p' $(ECO_SYNTH_DIR)/results.txt
+
+eco_synth: $(ECO_SYNTH_DIR)/fru.v
+
+# FIXED LAYOUT
+# eco/eco1.tcl edits a copy of F4's routed database and reroutes the touched nets into
+# 6_1_fill.odb of the flow variant eco1. The flow's own final report and GDS merge then run on it,
+# with a report hook that marks the used spares in the spare list.
+ECO_FLOW_WORK := $(ECO_BUILD)/flow
+ECO_RESULTS := $(ECO_FLOW_WORK)/results/asap7/fru/eco1
+ECO_FINAL := $(ECO_BUILD)/final
+FLOW_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=flow/config.mk DESIGN_NICKNAME=fru FLOW_VARIANT=eco1 WORK_HOME=$(ECO_FLOW_WORK) \
+  NUM_CORES=$(FLOW_CORES) OPENROAD_EXE=$(OPENROAD_EXE) SYNTH_NETLIST_FILES=$(ECO_SYNTH_DIR)/fru.v \
+  DONT_USE_CELLS='$(DONT_USE)' POST_FINAL_REPORT_TCL=$(CURDIR)/eco/eco1_report.tcl
+ECO_START_FILES := $(addprefix $(FLOW_RESULTS)/,6_final.odb 6_final.sdc spare_cells.txt scan_chains_cts.txt)
+
+$(eval $(call content_stamp,$(ECO_BUILD)/layout.sha,$(ECO_START_FILES) eco/eco1.tcl eco/eco1_report.tcl,$(PNR_VERSION)))
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_BUILD)/layout.sha
+	rm -rf $(ECO_FLOW_WORK) $(ECO_FINAL)
+	mkdir -p $(ECO_RESULTS)
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	ECO_START=$(abspath $(FLOW_RESULTS)/6_final.odb) ECO_SPARE_LIST=$(abspath $(FLOW_RESULTS)/spare_cells.txt) \
+	  ECO_CHAINS=$(abspath $(FLOW_RESULTS)/scan_chains_cts.txt) \
+	  $(FLOW_ECO) run RUN_SCRIPT=$(CURDIR)/eco/eco1.tcl RUN_LOG_NAME_STEM=eco1 > $(ECO_BUILD)/eco1.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/eco1.log; exit 1; }
+	test -s $@ || { tail -20 $(ECO_BUILD)/eco1.log; exit 1; }
+	grep '^eco1: .*spares used' $(ECO_BUILD)/eco1.log
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
+	$(FLOW_ECO) do-6_report > $(ECO_BUILD)/report.log 2>&1 || { tail -20 $(ECO_BUILD)/report.log; exit 1; }
+	test -s $@ || { tail -20 $(ECO_BUILD)/report.log; exit 1; }
+
+$(ECO_FINAL)/fru.def $(ECO_FINAL)/fru.gds &: $(ECO_RESULTS)/6_final.odb
+	$(FLOW_ECO) do-gds > $(ECO_BUILD)/gds.log 2>&1 || { tail -20 $(ECO_BUILD)/gds.log; exit 1; }
+	mkdir -p $(ECO_FINAL)
+	cp $(ECO_RESULTS)/6_final.def $(ECO_FINAL)/fru.def
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_FINAL)/fru.gds
+
+eco_layout: $(ECO_FINAL)/fru.def $(ECO_FINAL)/fru.gds
+
+# The fixed layout's netlist against the patched RTL, by the project's own equivalence run.
+$(ECO_BUILD)/equiv.pass: $(ECO_RESULTS)/6_final.odb $(ECO_SYNTH_DIR)/fru.v tools/equiv.tcl
+	$(call prove_equal,$(ECO_BUILD)/equiv,$(ECO_RESULTS)/6_final.v,$(ECO_SYNTH_DIR)/stages,$(ECO_RTL_FILES))
+	touch $@
+
+eco_equiv: $(ECO_BUILD)/equiv.pass
+
+# Worst setup and hold through every pin that ECO 1 rewired, before (F4) and after, at each corner
+# and in each mode, with the flow's own extraction.
+PATH_CORNERS := SS TT FF
+PATH_MODES := fru_func fru_shift
+
+define eco_paths
+	for corner in $(PATH_CORNERS); do \
+	  for mode in $(PATH_MODES); do \
+	    PATHS_CORNER=$$corner PATHS_SDC=$(CURDIR)/constraints/$$mode.sdc PATHS_PINS=$(CURDIR)/$(ECO_RESULTS)/eco1_path_pins.txt \
+	      PATHS_OUT=$(CURDIR)/$(2).$$corner.$$mode $(1) run RUN_SCRIPT=$(CURDIR)/scripts/eco_paths.tcl \
+	      RUN_LOG_NAME_STEM=eco_paths_$${corner}_$$mode > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }; \
+	  done; \
+	done
+	cat $(2).*.fru_* > $(2)
+endef
+
+$(ECO_BUILD)/paths/before.txt $(ECO_BUILD)/paths/after.txt &: $(ECO_RESULTS)/6_final.odb scripts/eco_paths.tcl
+	mkdir -p $(ECO_BUILD)/paths
+	$(call eco_paths,$(FLOW),$(ECO_BUILD)/paths/before.txt)
+	$(call eco_paths,$(FLOW_ECO),$(ECO_BUILD)/paths/after.txt)
+
+eco_paths: $(ECO_BUILD)/paths/before.txt $(ECO_BUILD)/paths/after.txt
+	join -j1 <(awk '{print $$1"|"$$2"|"$$3, $$4, $$5}' $(ECO_BUILD)/paths/before.txt | sort) \
+	  <(awk '{print $$1"|"$$2"|"$$3, $$4, $$5}' $(ECO_BUILD)/paths/after.txt | sort) | tr '|' ' ' \
+	  > $(ECO_BUILD)/paths/table.txt
+	cat $(ECO_BUILD)/paths/table.txt
+
 # CONTINUOUS INTEGRATION
 $(eval $(call content_stamp,$(BUILD)/function.sha,design.json $(RTL_FILES) $(BENCH_FILES) $(MODEL_FILES) signoff/fru.toml signoff/fru.limits.toml,))
 
@@ -169,15 +293,23 @@ $(eval $(call content_stamp,$(BUILD)/floorplan_check.sha,$(PLACED_DEF) $(FLOORPL
 
 $(BUILD)/floorplan_check.pass: $(BUILD)/floorplan_check.sha
 ifneq ($(FLOORPLAN_CHECK),)
-	$(FLOW) run RUN_SCRIPT=$(FLOORPLAN_CHECK) RUN_LOG_NAME_STEM=check_floorplan
+	SPARE_LIST=none $(FLOW) run RUN_SCRIPT=$(FLOORPLAN_CHECK) RUN_LOG_NAME_STEM=check_floorplan
 else
 	@echo "scripts/check_floorplan.tcl does not exist: the floor plan check did not run"
 	@exit 1
 endif
 	touch $@
 
+# ECO 1's patched sources through the same function checks, so that a patch that no longer
+# applies fails here.
+$(eval $(call content_stamp,$(ECO_BUILD)/function.sha,$(ECO_PATCHES) $(ECO_DESIGN) $(RTL_FILES) $(BENCH_FILES) $(MODEL_FILES) signoff/fru_eco1.toml signoff/fru_eco1.limits.toml,))
+
+$(ECO_BUILD)/function.pass: $(ECO_BUILD)/function.sha $(ECO_SRC)/applied
+	$(SIGNOFF_ECO) --only lock,design,bench,mutants --out $(ECO_BUILD)/function
+	touch $@
+
 CI_STEPS := $(BUILD)/function.pass $(BUILD)/place.pass $(BUILD)/equiv.pass $(BUILD)/early.pass \
-  $(BUILD)/floorplan_check.pass
+  $(BUILD)/floorplan_check.pass $(ECO_BUILD)/function.pass
 
 ci: tools-present $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
@@ -198,24 +330,61 @@ final: $(FINAL_DIR)/fru.def $(FINAL_DIR)/fru.gds
 # the four-state simulation of the bench. The Vt mix and the clock report run in the flow's final
 # report, which stops on a miss.
 $(BUILD)/final_floorplan.pass: $(FLOW_RESULTS)/6_final.odb $(FLOORPLAN_CHECK)
-	CHECK_DESIGN=$(CURDIR)/$(FLOW_RESULTS)/6_final.odb $(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
+	CHECK_DESIGN=$(CURDIR)/$(FLOW_RESULTS)/6_final.odb SPARE_LIST=$(CURDIR)/$(FLOW_RESULTS)/spare_cells.txt \
+	  $(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
 	  RUN_LOG_NAME_STEM=check_floorplan_final
 	touch $@
 
+# Release 1.0 (layout F4) and release 1.1 (ECO 1 on F4) are signed off one after the other.
 signoff: $(SYNTH_DIR)/fru.v $(FINAL_DIR)/fru.def $(FINAL_DIR)/fru.gds $(BUILD)/final_floorplan.pass
 	$(MAKE) --no-print-directory scan
 	$(MAKE) --no-print-directory sim
-	$(MAKE) --no-print-directory handoff
 	$(SIGNOFF) $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory eco_signoff
+
+# The project's own checks of the fixed layout, as for F4, then its sign-off.
+SIGNOFF_ECO = signoff run signoff/fru_eco1.toml -j 4
+ECO_SIGNOFF_ARGS ?=
+
+$(ECO_BUILD)/final_floorplan.pass: $(ECO_RESULTS)/6_final.odb $(FLOORPLAN_CHECK)
+	CHECK_DESIGN=$(CURDIR)/$(ECO_RESULTS)/6_final.odb SPARE_LIST=$(CURDIR)/$(ECO_RESULTS)/spare_cells.txt \
+	  CHECK_NETLIST=$(CURDIR)/$(FLOW_RESULTS)/1_2_yosys.v \
+	  $(FLOW_ECO) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_final \
+	  > $(ECO_BUILD)/final_floorplan.log 2>&1 || { tail -30 $(ECO_BUILD)/final_floorplan.log; exit 1; }
+	touch $@
+
+# Each exemption for a used spare must fail on its bad input: the floor plan cases on the fixed
+# layout's DEF and the scan shift cases on its netlist.
+$(ECO_BUILD)/cases.txt: $(ECO_FINAL)/fru.def $(FLOORPLAN_CHECK) $(wildcard tests/cases/floorplan/* tests/scan/*)
+	rm -rf $(ECO_BUILD)/cases
+	mkdir -p $(ECO_BUILD)/cases
+	CHECK_NETLIST=$(CURDIR)/$(FLOW_RESULTS)/1_2_yosys.v OPENROAD_EXE=$(OPENROAD_EXE) \
+	  tests/cases/floorplan/run.sh $(ECO_BUILD)/cases $(ECO_FINAL)/fru.def $(ECO_RESULTS)/spare_cells.txt > $@.new 2>&1 \
+	  || { cat $@.new; exit 1; }
+	tests/scan/run_cases.sh $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/scan_chains_cts.txt $(ECO_RESULTS)/spare_cells.txt \
+	  $(ECO_BUILD)/cases/scan $(call simulate_netlist,$(ECO_BUILD)/cases/scan/files.f,scan_shift_tb) >> $@.new 2>&1 \
+	  || { cat $@.new; exit 1; }
+	cat $@.new
+	mv $@.new $@
+
+eco_cases: $(ECO_BUILD)/cases.txt
+
+eco_signoff: $(ECO_SYNTH_DIR)/fru.v $(ECO_FINAL)/fru.def $(ECO_FINAL)/fru.gds $(ECO_BUILD)/final_floorplan.pass \
+  $(ECO_BUILD)/cases.txt
+	$(MAKE) --no-print-directory scan SCAN_NETLIST=$(ECO_RESULTS)/6_final.v SCAN_DIR=$(ECO_BUILD)/scan
+	$(MAKE) --no-print-directory eco_sim
+	$(MAKE) --no-print-directory handoff
+	$(SIGNOFF_ECO) $(ECO_SIGNOFF_ARGS)
 
 # HAND-OFF
-# The routed block's views for chip integration. Each corner's Liberty is written in a session
-# of its own, with only that corner loaded, from the functional constraints without their
-# set_driving_cell lines, since the timing model would count that cell into every arc.
+# The views of release 1.1, from the fixed layout of ECO 1, for chip integration. Each corner's
+# Liberty is written in a session of its own, with only that corner loaded, from the functional
+# constraints without their set_driving_cell lines, since the timing model would count that cell
+# into every arc.
 # The views leave out the generator's first line, and the GDS its dates, so that a rebuild
 # repeats them byte for byte. The small views are committed in handoff/, and the netlist,
 # SPEF and GDS by their checksums.
-HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_DIR := $(ECO_BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_SDC := $(HANDOFF_WORK)/fru_func_views.sdc
@@ -230,40 +399,40 @@ $(HANDOFF_SDC): $(FUNC_SDC)
 	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
 	! grep -q set_driving_cell $@
 
-$(HANDOFF_WORK)/fru_%.lib: $(FLOW_RESULTS)/6_final.odb $(HANDOFF_SDC) flow/handoff_lib.tcl
+$(HANDOFF_WORK)/fru_%.lib: $(ECO_RESULTS)/6_final.odb $(HANDOFF_SDC) flow/handoff_lib.tcl
 	HANDOFF_CORNER=$* HANDOFF_SDC=$(abspath $(HANDOFF_SDC)) HANDOFF_LIB=$(abspath $@) \
-	  $(FLOW) run RUN_SCRIPT=$(abspath flow/handoff_lib.tcl) RUN_LOG_NAME_STEM=handoff_$* \
+	  $(FLOW_ECO) run RUN_SCRIPT=$(abspath flow/handoff_lib.tcl) RUN_LOG_NAME_STEM=handoff_$* \
 	  > $(HANDOFF_WORK)/lib_$*.log 2>&1 || { tail -20 $(HANDOFF_WORK)/lib_$*.log; exit 1; }
 	test -s $@
 
 $(HANDOFF_DIR)/fru_%.lib.gz: $(HANDOFF_WORK)/fru_%.lib
 	$(drop_generator_line) $< | gzip -n -9 > $@
 
-$(HANDOFF_WORK)/fru.lef: $(FLOW_RESULTS)/6_final.odb flow/handoff_lef.tcl
+$(HANDOFF_WORK)/fru.lef: $(ECO_RESULTS)/6_final.odb flow/handoff_lef.tcl
 	mkdir -p $(@D)
 	HANDOFF_LEF=$(abspath $@) \
-	  $(FLOW) run RUN_SCRIPT=$(abspath flow/handoff_lef.tcl) RUN_LOG_NAME_STEM=handoff_lef \
+	  $(FLOW_ECO) run RUN_SCRIPT=$(abspath flow/handoff_lef.tcl) RUN_LOG_NAME_STEM=handoff_lef \
 	  > $(HANDOFF_WORK)/lef.log 2>&1 || { tail -20 $(HANDOFF_WORK)/lef.log; exit 1; }
 	test -s $@
 
 $(HANDOFF_DIR)/fru.lef: $(HANDOFF_WORK)/fru.lef
 	$(drop_generator_line) $< > $@
 
-$(HANDOFF_DIR)/fru.v: $(FLOW_RESULTS)/6_final.odb
+$(HANDOFF_DIR)/fru.v: $(ECO_RESULTS)/6_final.odb
 	mkdir -p $(@D)
-	$(drop_generator_line) $(FLOW_RESULTS)/6_final.v > $@
+	$(drop_generator_line) $(ECO_RESULTS)/6_final.v > $@
 
-$(HANDOFF_DIR)/fru.spef: $(FLOW_RESULTS)/6_final.odb
+$(HANDOFF_DIR)/fru.spef: $(ECO_RESULTS)/6_final.odb
 	mkdir -p $(@D)
-	cp $(FLOW_RESULTS)/6_final.spef $@
+	cp $(ECO_RESULTS)/6_final.spef $@
 
-$(HANDOFF_DIR)/fru.gds: $(FINAL_DIR)/fru.gds scripts/gds_undate.py
+$(HANDOFF_DIR)/fru.gds: $(ECO_FINAL)/fru.gds scripts/gds_undate.py
 	mkdir -p $(@D)
 	python3 scripts/gds_undate.py $< $@
 
-$(HANDOFF_DIR)/spare_cells.txt: $(FLOW_RESULTS)/6_final.odb
+$(HANDOFF_DIR)/spare_cells.txt: $(ECO_RESULTS)/6_final.odb
 	mkdir -p $(@D)
-	cp $(FLOW_RESULTS)/spare_cells.txt $@
+	cp $(ECO_RESULTS)/spare_cells.txt $@
 
 $(HANDOFF_DIR)/SHA256SUMS: $(addprefix $(HANDOFF_DIR)/,$(LARGE_VIEWS))
 	cd $(@D) && sha256sum $(LARGE_VIEWS) > SHA256SUMS
@@ -279,28 +448,46 @@ $(HANDOFF_DIR)/fru.pin_order: flow/fru.pin_order
 # Each Liberty must read in OpenSTA and time every port against clk, the LEF must have the
 # die's size and the layout's pins where they are placed, and every output's clock to output
 # must fall from SS to TT to FF.
-$(HANDOFF_WORK)/check.txt: $(HANDOFF_FILES) $(FINAL_DIR)/fru.def flow/handoff_check_lib.tcl flow/handoff_check.tcl
+$(HANDOFF_WORK)/check.txt: $(HANDOFF_FILES) $(ECO_FINAL)/fru.def flow/handoff_check_lib.tcl flow/handoff_check.tcl
 	rm -f $@.new
 	for corner in $(HANDOFF_CORNERS); do \
 	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) \
 	    sta -no_init -no_splash -exit flow/handoff_check_lib.tcl >> $@.new 2>&1 || { cat $@.new; exit 1; }; \
 	done
-	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DEF=$(FINAL_DIR)/fru.def HANDOFF_CORNERS='$(HANDOFF_CORNERS)' \
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DEF=$(ECO_FINAL)/fru.def HANDOFF_CORNERS='$(HANDOFF_CORNERS)' \
 	  tclsh flow/handoff_check.tcl >> $@.new 2>&1 || { cat $@.new; exit 1; }
 	cat $@.new
 	mv $@.new $@
 
 # The chip team's first use of the committed views: a scratch top with a stand-in for the
-# router's edge, timed at SS. It must pass on handoff/ and fail on a LEF with one pin moved.
-$(HANDOFF_WORK)/consumer.txt: $(addprefix handoff/,fru.lef fru_SS.lib.gz fru.pin_order) \
+# router's edge, setup timed at SS and hold at SS and FF. It must pass on handoff/ and fail on a
+# LEF with one pin moved.
+$(HANDOFF_WORK)/consumer.txt: $(addprefix handoff/,fru.lef fru_SS.lib.gz fru_FF.lib.gz fru.pin_order) \
   $(wildcard tests/cases/handoff/*)
 	mkdir -p $(@D)
 	OPENROAD_EXE=$(OPENROAD_EXE) tests/cases/handoff/run.sh handoff/fru.lef handoff/fru_SS.lib.gz \
-	  handoff/fru.pin_order $(HANDOFF_WORK)/consumer > $@.new 2>&1 || { cat $@.new; exit 1; }
+	  handoff/fru_FF.lib.gz handoff/fru.pin_order $(HANDOFF_WORK)/consumer > $@.new 2>&1 || { cat $@.new; exit 1; }
 	cat $@.new
 	mv $@.new $@
 
-handoff: $(HANDOFF_WORK)/check.txt $(HANDOFF_WORK)/consumer.txt
+# A metal-only fix keeps the block's pins. The fixed layout's LEF and pin order must equal those
+# of F4, whose LEF is written here from F4's own database.
+$(BUILD)/handoff/fru.lef: $(FLOW_RESULTS)/6_final.odb flow/handoff_lef.tcl
+	mkdir -p $(@D)
+	HANDOFF_LEF=$(abspath $@).new \
+	  $(FLOW) run RUN_SCRIPT=$(abspath flow/handoff_lef.tcl) RUN_LOG_NAME_STEM=handoff_lef \
+	  > $(@D)/lef.log 2>&1 || { tail -20 $(@D)/lef.log; exit 1; }
+	$(drop_generator_line) $@.new > $@
+	rm $@.new
+
+$(HANDOFF_WORK)/pins.txt: $(BUILD)/handoff/fru.lef $(HANDOFF_DIR)/fru.lef flow/fru.pin_order \
+  $(HANDOFF_DIR)/fru.pin_order tests/cases/handoff/pins_equal.py
+	python3 tests/cases/handoff/pins_equal.py $(BUILD)/handoff/fru.lef $(HANDOFF_DIR)/fru.lef \
+	  flow/fru.pin_order $(HANDOFF_DIR)/fru.pin_order > $@.new 2>&1 || { cat $@.new; exit 1; }
+	cat $@.new
+	mv $@.new $@
+
+handoff: $(HANDOFF_WORK)/check.txt $(HANDOFF_WORK)/consumer.txt $(HANDOFF_WORK)/pins.txt
 
 # Copies the views just built into handoff/, for a release commit. Sign-off's rebuilt check
 # then compares every later build with them.
@@ -313,10 +500,11 @@ update_handoff: $(HANDOFF_WORK)/check.txt
 # and flops are checked against the order file that the flow writes beside the netlist.
 SCAN_NETLIST ?= $(FLOW_RESULTS)/6_final.v
 SCAN_CHAINS ?= $(dir $(SCAN_NETLIST))scan_chains_cts.txt
+SCAN_SPARES ?= $(dir $(SCAN_NETLIST))spare_cells.txt
 SCAN_DIR ?= $(BUILD)/scan
 
 scan:
-	scripts/scan_shift.sh $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_DIR) \
+	scripts/scan_shift.sh $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_SPARES) $(SCAN_DIR) \
 	  $(call simulate_netlist,$(SCAN_DIR)/files.f,scan_shift_tb)
 
 clean:
@@ -339,3 +527,4 @@ vt_mix: $(FINAL_DIR)/fru.def scripts/vt_mix.py
 # The drop map is drawn from the per-pin voltages of the last whole sign-off run.
 drop_map: build/signoff/fru/ir/VDD.voltage.csv scripts/drop_map.py
 	python3 scripts/drop_map.py $< power doc/fru_ir_drop_vdd.png
+
