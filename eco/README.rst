@@ -19,6 +19,16 @@ Patches
   count as before, so the increment, decrement, zero test and overflow assertion follow from the
   width alone.
 
+``bench.patch``
+  Adds the run ``router_depth``, whose ``+depth`` sets the router's buffer depth D (1 to 511). After
+  reset the block holds all D credits before any traffic is offered. With the router stalled, each
+  egress port must deliver exactly D flits and then nothing for 64 edges while more flits for it wait
+  in the block. The router then frees a slot every edge, and each port must deliver 512 flits in
+  512 edges (``FIGURE egress_flits_per_kcycle``). The bench's check at every edge, that no flit
+  leaves without a credit, covers these runs too. The run ends with twelve slots of bank 0 opened
+  and merged one partial an edge, behind which a forwarded flit must leave at t + 7, which catches
+  a spare-entry fault that no earlier run showed. The ten runs of release 1.0 are unchanged.
+
 Stage
 -----
 
