@@ -156,17 +156,18 @@ proc distance {name x y} {
   expr {hypot($spare_x - $x, $spare_y - $y)}
 }
 
-# The nearest free spare of a kind, from the groups that a port has taken first.
-proc take {kind port} {
+# The nearest free spare of a kind, from the groups that a port has taken first, or the nearest to
+# a given point.
+proc take {kind port {point {}}} {
   global spares used groups_of
-  lassign $::centre($port) x y
+  lassign [expr {$point eq "" ? $::centre($port) : $point}] x y
   set best {}
   foreach name [dict keys $spares] {
     lassign [dict get $spares $name] group spare_kind
     if {$spare_kind ne $kind || $name in $used} {
       continue
     }
-    set rank [expr {$group in $groups_of($port) ? 0 : 1}]
+    set rank [expr {$point eq "" && $group ni $groups_of($port) ? 1 : 0}]
     lappend best [list $rank [distance $name $x $y] $name]
   }
   if {[llength $best] == 0} {
@@ -225,8 +226,8 @@ proc new_net {name} {
 
 # A gate from the port's spares, the given inputs on the given nets and its output on a new net.
 # Inputs that are not given stay on their tie cell.
-proc gate {kind port name connections} {
-  set inst [take $kind $port]
+proc gate {kind port name connections {point {}}} {
+  set inst [take $kind $port $point]
   set net [new_net "eco1_${port}_$name"]
   dict for {pin input} $connections {
     hook $inst $pin $input
@@ -389,8 +390,23 @@ foreach port {0 1} {
   }
 
   # NONZERO AND ZERO OF THE NINE BITS
-  set nonzero9 [gate nand $port nonzero9 [dict create A $zero B $b_n]]
-  set zero9 [gate ao $port zero9 [dict create A1 $zero A2 $b_n]]
+  # These two gates take the spares nearest the loads of the old terms, which lie on the paths
+  # into the queue's clock gate and read enable.
+  set x_sum 0
+  set y_sum 0
+  set count 0
+  foreach iterm [concat [loads $nonzero] [loads $zero]] {
+    if {[$iterm getNet] eq $zero && [output [$iterm getInst]] eq $nonzero} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    set x_sum [expr {$x_sum + $x}]
+    set y_sum [expr {$y_sum + $y}]
+    incr count
+  }
+  set loads_centre [list [expr {$x_sum / $count / $dbu}] [expr {$y_sum / $count / $dbu}]]
+  set nonzero9 [gate nand $port nonzero9 [dict create A $zero B $b_n] $loads_centre]
+  set zero9 [gate ao $port zero9 [dict create A1 $zero A2 $b_n] $loads_centre]
   move_loads $nonzero $nonzero9 {}
   set keep [lmap net [list $nonzero $nonzero9 $zero9] {[[driver $net] getInst] getName}]
   move_loads $zero $zero9 $keep
@@ -424,6 +440,25 @@ foreach port {0 1} {
   set flop [take flop $port]
   hook $flop QN $b_n
   hook $flop D $next_reset
+
+  # BIT 7
+  # Synthesis of the 8-bit counter took a decrement to imply a nonzero count, so its bit 7 goes
+  # to 0 when a decrement meets bits 6 to 0 at zero. From 256 that step must give 255, so bit 7
+  # is set when a decrement meets the zero test of the low bits, outside reset:
+  #   next bit 7 = old next | (d & z & !rst)
+  # The OAI21 takes the old next inverted, which an inverter that drives D already holds.
+  set bit7 [register "$unit.credits\\\[7\\\]*"]
+  set bit7_next [pin_net $bit7 D]
+  set bit7_driver [[driver $bit7_next] getInst]
+  if {[regexp {^INV} [[$bit7_driver getMaster] getName]]} {
+    set bit7_next_n [lindex [inputs $bit7_driver] 0]
+  } else {
+    set bit7_next_n [gate inv $port bit7_next_n [dict create A $bit7_next]]
+  }
+  set borrow_n [gate nand $port borrow_n [dict create A $decrement B $zero]]
+  set reset [gate inv $port reset [dict create A $reset_n]]
+  set bit7_fixed [gate oai $port bit7_next [dict create A1 $borrow_n A2 $reset B $bit7_next_n]]
+  hook $bit7 D $bit7_fixed
 
   # SCAN
   # The flop goes into a chain between two flops of its own clock leaf that are joined directly,
