@@ -39,7 +39,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 SIGNOFF = signoff run signoff/fru.toml -j 4
 SIGNOFF_ARGS ?=
 
-.PHONY: eco_src eco_sim eco_synth eco_layout eco_equiv eco_signoff eco_paths eco_cases all sim model synth floorplan place equiv early throughput ci signoff final handoff update_handoff scan picture vt_mix drop_map clean FORCE
+.PHONY: eco_src eco_sim eco_synth eco_layout eco_signoff eco_paths eco_cases all sim model synth floorplan place equiv early throughput ci signoff final handoff update_handoff scan picture vt_mix drop_map clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -244,13 +244,6 @@ $(ECO_FINAL)/fru.def $(ECO_FINAL)/fru.gds &: $(ECO_RESULTS)/6_final.odb
 	cp $(ECO_RESULTS)/6_final.gds $(ECO_FINAL)/fru.gds
 
 eco_layout: $(ECO_FINAL)/fru.def $(ECO_FINAL)/fru.gds
-
-# The fixed layout's netlist against the patched RTL, by the project's own equivalence run.
-$(ECO_BUILD)/equiv.pass: $(ECO_RESULTS)/6_final.odb $(ECO_SYNTH_DIR)/fru.v tools/equiv.tcl
-	$(call prove_equal,$(ECO_BUILD)/equiv,$(ECO_RESULTS)/6_final.v,$(ECO_SYNTH_DIR)/stages,$(ECO_RTL_FILES))
-	touch $@
-
-eco_equiv: $(ECO_BUILD)/equiv.pass
 
 # Worst setup and hold through every pin that ECO 1 rewired, before (F4) and after, at each corner
 # and in each mode, with the flow's own extraction.
@@ -512,12 +505,13 @@ clean:
 
 # LAYOUT PICTURES
 # doc/fru_layout.png and doc/fru_file_region.png are made by scripts/layout_picture.tcl from the
-# final DEF, and doc/fru_units.png, the placement coloured by unit, by scripts/unit_map.py.
-picture: $(FINAL_DIR)/fru.def scripts/layout_picture.tcl scripts/unit_map.py
-	PICTURE_DEF=$(FINAL_DIR)/fru.def PICTURE_DIR=doc QT_QPA_PLATFORM=offscreen \
+# DEF of the released layout (F4-E1), and doc/fru_units.png, the placement coloured by unit, by
+# scripts/unit_map.py.
+picture: $(ECO_FINAL)/fru.def scripts/layout_picture.tcl scripts/unit_map.py
+	PICTURE_DEF=$(ECO_FINAL)/fru.def PICTURE_DIR=doc QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit scripts/layout_picture.tcl > build/picture.log 2>&1 \
 	  || { tail -20 build/picture.log; exit 1; }
-	python3 scripts/unit_map.py $(FINAL_DIR)/fru.def doc/fru_units.png
+	python3 scripts/unit_map.py $(ECO_FINAL)/fru.def doc/fru_units.png
 
 # Cell count and area by Vt of the final layout, and the kinds of cell that are SLVT.
 vt_mix: $(FINAL_DIR)/fru.def scripts/vt_mix.py

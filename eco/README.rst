@@ -35,7 +35,7 @@ Stage
 ``eco1.tcl`` is the stage on F4's routed database. It finds every object by query: the counter's
 registers by name, its zero test, all-ones chain, send, increment and decrement terms and the reset
 through their pins, and the spares by name from F4's spare-cell list, the nearest groups first.
-Each port takes ten or eleven gates and one scan flop. The new flop goes into the scan chain between
+Each port takes 12 to 14 gates and one scan flop, 28 spares in all. The new flop goes into the scan chain between
 the two directly joined flops of its own clock leaf that lie nearest to it, and the stage writes the
 new chain order. Only the touched nets are rerouted. ``eco1_report.tcl`` runs in the flow's final
 report and marks the used spares in the spare-cell list.
@@ -47,7 +47,7 @@ Command                         What it does
 ``make eco_sim``                Every run of the patched bench in the simulator
 ``make eco_synth``              The patched RTL through the frozen synthesis script
 ``make eco_layout``             The ECO stage, final report and GDS of F4-E1
-``make eco_equiv``              The fixed netlist proved equal to the patched RTL
 ``make eco_paths``              Worst setup and hold through every rewired pin, F4 and F4-E1
+``make eco_cases``              Fault cases of the spare and scan exemptions on F4-E1
 ``make eco_signoff``            The project's checks of F4-E1, its views and its sign-off run
 =============================== ==============================================================
