@@ -518,7 +518,7 @@ vt_mix: $(FINAL_DIR)/fru.def scripts/vt_mix.py
 	python3 scripts/vt_mix.py $< > $(BUILD)/vt_mix.txt
 	cat $(BUILD)/vt_mix.txt
 
-# The drop map is drawn from the per-pin voltages of the last whole sign-off run.
-drop_map: build/signoff/fru/ir/VDD.voltage.csv scripts/drop_map.py
+# The drop map is drawn from the per-pin voltages of the last whole sign-off run of F4-E1.
+drop_map: build/signoff/fru_eco1/ir/VDD.voltage.csv scripts/drop_map.py
 	python3 scripts/drop_map.py $< power doc/fru_ir_drop_vdd.png
 

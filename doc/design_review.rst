@@ -138,3 +138,61 @@ One concern could not be shown as a fault. At 8 entries, four of them are held a
 and each miss holds an entry for at least four cycles, so the file may fall short of the throughput
 target when few partials hit. Throughput at 8 and 24 entries is measured by simulation of the
 workload, outside the sign-off bench, before ``ACC_ENTRIES`` is fixed.
+
+ECO 1 review
+------------
+
+The plan for ECO 1 (router egress buffers of 256 flits, a ninth credit bit per egress port added
+to layout F4 with spare cells) was reviewed in the same way before the fix was made, against the
+request, *FRU interface*, the egress RTL, the spare-cell list and the sign-off command's notes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 8 30 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ECO-1 Credits above 255 dropped
+     - A fix that drops credits above 255 leaves router slots unused. At a depth of 256 the 256th
+       credit is lost, so with the router stalled the FRU sends 255 flits and stops with flits
+       queued, while one router slot stays free for good.
+     - high
+     - The FRU counts every credit for depths of 1 to 511, with a ninth counter bit per egress
+       port.
+     - router_depth at 256 and 511 (exactly D flits before the first returned credit with the
+       router stalled, flits never ahead of credits at any edge), which fail on the 1.0 RTL
+   * - ECO-2 Full rate at 256 not asked for
+     - The rate clause left out a depth of 256, which 1.0 cannot serve, so a fix that sends at half
+       rate there would pass.
+     - medium
+     - One flit an edge for every depth from the full-rate depth of *FRU interface* up to 511.
+     - router_depth at 256 and 511 (egress rate with a router that frees a slot every edge)
+   * - ECO-3 Release 1.0 views compared with 1.1's
+     - Once ``handoff/`` holds the 1.1 views, the 1.0 configuration's rebuilt entries compare them
+       with F4's views and fail.
+     - high
+     - The rebuilt entries and ``make update_handoff`` move to the ECO configuration, and 1.0's
+       views stay at the 1.0 commit.
+     - both configurations in the clean-clone ``make signoff``
+   * - ECO-4 Own checks fault every used spare
+     - The spare-cell and scan checks fault a used spare (inputs no longer tied, output loaded) and
+       a stitched spare flop (chain count, shift length).
+     - high
+     - Both checks read the used spares from the marked spare-cell list, and the ECO stage writes
+       its own chain order.
+     - floor plan and scan checks and the scan shift simulation on the fixed layout, with a fault
+       case for each new exemption
+   * - ECO-5 Second configuration without its own record
+     - A second sign-off configuration writes its own report folder and needs its own record rows
+       before a release run compares them.
+     - medium
+     - The ECO configuration is ``fru_eco1`` with its locked limits, an exact copy of the block's,
+       and its record is written in a run of its own before the release run.
+     - lock check of ``fru_eco1``, the release run's record check
+
+The same reading found that bit 27 of the configuration packet counter cannot be reached by port
+traffic in a short run, so the bench loads the counter by a hierarchical assignment to test its
+upper bits.

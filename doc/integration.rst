@@ -41,6 +41,17 @@ registers. In functional operation ``scan_en`` must be held at 0. In scan shift 
 chip's test control and timed as an input of the block. Its buffer tree reaches every scan flop, so
 its setup in the Liberty views is long (1,302 ps at SS), which fits the 10 ns shift clock only.
 
+The chip's clock tree must reach the router's port registers at about the mean arrival at the
+block's port registers, not at the block's ``clk`` pin. The consumer test of the release 1.1 views
+(run EC4, *FRU releases*, section "Release 1.1") shows why. With an ideal clock, which stands for a
+tree balanced to the block's port registers, ``in0_valid`` keeps 117.7 ps of hold at FF and
+``out0_valid`` 104.6 ps. With a router register clocked straight from the ``clk`` pin and no tree,
+``in0_valid`` keeps 14.6 ps at SS and misses hold by 31.6 ps at FF, because the block's own tree
+delays its capture. A router register clocked that early therefore needs at least 32 ps more clock
+delay at FF, or hold repair on its wire, plus the chip's own hold margin. ``out0_valid`` keeps
+179.9 ps of hold at FF in that case, which bounds how late the router's capture register may be
+clocked.
+
 The Liberty views leave out the block's 5% derates, because a top that derates every cell applies
 them once. Flat timing of the block gives the views' figures times 1.05 (``out0_valid`` clock to
 output 421.5 ps at SS against 401.1 ps in the view).
@@ -70,9 +81,11 @@ time belongs in the step's time budget.
 Buffer depth
 ------------
 
-The FRU counts egress credits in an 8-bit counter. The router's buffer for each egress port must
-therefore hold at most 255 flits. A smaller depth is correct but lowers the egress rate once it no
-longer covers the credit loop through the router.
+From release 1.1 the FRU counts egress credits in a 9-bit counter, so the router's buffer for each
+egress port may hold any depth from 1 to 511 flits, which covers the chip's 256. A depth
+below four flits plus the router's credit delay is correct but lowers the egress rate, because it no
+longer covers the credit loop through the router. Release 1.0 counted in 8 bits and allowed at most
+255 flits, so a 1.0 block must not be used with the chip's 256-flit buffers.
 
 Hand-off
 --------

@@ -138,8 +138,10 @@ Credits count flits. Each credit is a one-cycle pulse, and a sender's counter re
   above 0, and may do so in the cycle right after the edge at which it sampled its first credit.
 * Egress. The router pulses ``out<n>_credit`` once for each free slot of its buffer, starting from its
   buffer depth after reset. The FRU drives ``out<n>_valid`` only while its counter for port n is above
-  0. The counter is 8 bits wide, so the router's buffer for one egress port must hold at most 255
-  flits.
+  0. From release 1.1 the counter is 9 bits wide, so the router's buffer for one egress port may hold
+  any depth D from 1 to 511 flits. With the router stalled the FRU sends exactly D flits and stops,
+  and from a depth of four flits plus the router's credit delay up to 511 it sustains one flit an
+  edge. Release 1.0 counted 8 bits and allowed at most 255 flits (*FRU releases*, "Release 1.0").
 
 Reset
 -----

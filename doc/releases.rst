@@ -1,6 +1,40 @@
 Releases
 ========
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with ECO 1, a metal-only fix that lets the router's buffer for each egress
+port hold up to 511 flits. Chip integration fixed those buffers at 256 flits, and the 8-bit egress
+credit counter of 1.0 wraps to 0 at the 256th credit, after which the port never sends again. The
+layout is F4-E1: F4's routed database with 28 spare cells put to use, no cell added, removed,
+moved or resized, and 63 nets rerouted. The whole sign-off run SO12 of ``signoff/fru_eco1.toml``
+ended in ``SIGNOFF PASS`` and wrote its figures to the record. The record of the fix is *ECO 1: a
+ninth egress credit bit in spare cells* in ``runs/``.
+
+What changed from 1.0:
+
+* The egress credit counters are 9 bits wide (*FRU interface*, section "Credits"). With the router
+  stalled each egress port sends exactly its router's depth D and stops, for any D from 1 to 511,
+  and it sustains one flit an edge from the full-rate depth up to 511.
+* ``eco/`` holds the RTL patch, the bench patch, the patched design file and the stage on F4's
+  database. The frozen sources and flow are unchanged, so ``make final`` still rebuilds F4, and
+  ``signoff/fru.toml`` still signs off F4.
+* ``signoff/fru_eco1.toml`` signs off F4-E1 with the same locked limits, a ``[frozen]`` table that
+  starts from F4 and holds ports, clock tree, placement, base layers, pins, pin order and outline,
+  and goals that hold added, removed, moved and resized cells at 0.
+* The hand-off views in ``handoff/`` are F4-E1's. The LEF and the pin order equal 1.0's byte for
+  byte, the Liberty views differ from 1.0's in the last digits of a few slew indices, and the
+  spare-cell list marks the 28 used spares with a sixth field, ``used``. 1.0's views stay at commit
+  54253f3.
+* The two new scan flops are in chains 0 and 7, which grow to 1,516 and 1,515 flops, so the block
+  keeps full scan in 8 chains, now of 12,118 flops (1,514 to 1,516 a chain).
+
+``make signoff`` builds F4 and signs it off with ``signoff/fru.toml``, then builds F4-E1, its own
+checks and views, and signs it off with ``signoff/fru_eco1.toml``. ``make eco_signoff`` does the
+second half alone.
+
+
 Release 1.0
 -----------
 
@@ -9,6 +43,9 @@ off by the release run SO7 in the working tree (``signoff run signoff/fru.toml -
 locked limits compared and the figures recorded by run SO6). The release commit is 54253f3.
 ``make signoff`` from a clean clone of it (run SO8) rebuilt the same layout and views and ended in
 ``SIGNOFF PASS`` with every figure equal to the record.
+
+Its egress credit counters are 8 bits wide, so the router's buffer for each egress port must hold at
+most 255 flits. A 1.0 block must not be used with the chip's 256-flit buffers.
 
 What it holds:
 
@@ -35,20 +72,27 @@ Command                                 What it builds
 ======================================= ==========================================================
 ``make final``                          Synthesis and the layout flow to the routed DEF and GDS
                                         in ``build/fru/final/``
-``make handoff``                        Every hand-off view in ``build/fru/handoff/``, with its
-                                        checks and the consumer test of the committed views
+``make handoff``                        Every hand-off view of F4-E1 in ``build/eco1/handoff/``,
+                                        with its checks, the pin check against F4 and the
+                                        consumer test of the committed views
 ``make update_handoff``                 Copies the small views into ``handoff/``
-``make signoff``                        All of the above, the scan shift and four-state
-                                        simulations, and the whole sign-off run
+``make signoff``                        All of the above for F4 with its whole sign-off run, then
+                                        ``make eco_signoff``
+``make eco_layout``                     ECO 1 on F4's routed database: DEF and GDS of F4-E1 in
+                                        ``build/eco1/final/``
+``make eco_signoff``                    F4-E1, its own checks and fault cases, the scan shift and
+                                        four-state simulations, the views and its whole sign-off
+                                        run
 ``make vt_mix``                         Cell count and area by Vt of the final layout
 ``make picture``                        The layout pictures and the unit map in ``doc/``
 ``make throughput``                     The workload at 8 and 24 accumulator entries
 ======================================= ==========================================================
 
-The layout flow repeats itself byte for byte at a fixed thread count, so the DEF, netlist and SPEF
-of a rebuild equal the released ones, and the GDS does too once its dates are cleared. A rebuilt
-netlist, SPEF or GDS can be compared with ``handoff/SHA256SUMS`` by ``sha256sum -c`` in
-``build/fru/handoff/``. The whole sign-off run compares the small views with ``handoff/`` itself.
+The layout flow and the ECO stage repeat themselves byte for byte at a fixed thread count, so the
+DEF, netlist and SPEF of a rebuild equal the released ones, and the GDS does too once its dates are
+cleared. A rebuilt netlist, SPEF or GDS can be compared with ``handoff/SHA256SUMS`` by ``sha256sum
+-c`` in ``build/eco1/handoff/``. The whole sign-off run of ``signoff/fru_eco1.toml`` compares the
+small views with ``handoff/`` itself.
 
 What stays open
 ---------------

@@ -120,8 +120,9 @@ Inside the block they are met as follows:
 * The window SRAMs have no reset. After the internal reset ends, each bank writes an empty word to
   its 256 slots, the four banks in parallel, and the ingress credits are returned only when the clear
   is done.
-* The egress credit counters are 8 bits wide. The router's buffer depth for each egress port is
-  therefore limited to 255 flits, which *FRU integration notes* state for the chip team.
+* The egress credit counters are 9 bits wide from release 1.1 (8 bits in release 1.0), so the
+  router's buffer for each egress port may hold up to 511 flits. ECO 1 added the ninth bit to the
+  released layout with spare cells, as *FRU releases*, section "Release 1.1", describes.
 
 Configuration and counters
 --------------------------
@@ -400,6 +401,11 @@ cell that carries nearly every register of the design.
 * The flow lists each spare by name, cell, position and orientation in ``spare_cells.txt`` beside
   the final database, and the hand-off carries that list. The floorplan check holds them to 1 to
   2% of the cells, tied inputs, open outputs and no region.
+* A fix marks each spare that it puts to use with a sixth field, ``used``, in that list, and writes
+  the new chain order if it uses a flop. The floorplan, spare-cell and scan checks and the scan
+  shift simulation read both, so a used spare must be marked and in use, and a used flop must be on
+  a chain. ECO 1 used 28 spares of seven groups, two of them flops (layout F4-E1, *FRU releases*,
+  section "Release 1.1").
 
 RTL freeze
 ----------

@@ -31,6 +31,14 @@ F4     X3 from ``make final``          +35.9     0        +9.3    2 edges      0
 SO6    Record of F4 (8 checks)         +35.9     0        +9.3    -            0      8,436        signoff-so7.rst
 SO7    Release run of F4, locked       +35.9     0        +9.3    -            0      8,436        signoff-so7.rst
 SO8    ``make signoff`` of 1.0, clean  +35.9     0        +9.3    2 edges      0      8,436        signoff-so7.rst
+EC1    ECO 1 stage on F4, first        -58.3     -58      +7.7    -            0      8,436        eco1.rst
+EC2    EC1 with the counter's terms    +25.7     0        +7.7    -            0      8,436        eco1.rst
+SO9    Sign-off of EC2 (7 checks)      +33.5     0        +9.2    -            0      8,436        eco1.rst
+SO10   Whole sign-off of EC2, stopped  +33.5     0        +9.2    -            0      8,436        eco1.rst
+EC3    EC2 with bit 7 set at 256       +15.2     0        +7.8    -            0      8,436        eco1.rst
+EC4    EC3, gates by their loads       +29.4     0        +7.7    -            0      8,436        eco1.rst
+SO11   Sign-off of EC4 (6 checks)      +35.7     0        +9.2    -            0      8,436        eco1.rst
+SO12   Record of F4-E1 (whole run)     +35.7     0        +9.2    -            0      8,436        eco1.rst
 ====== =============================== ========= ======== ======= ============ ====== ============ ==========================
 
 R8, SO1, F1, SO2, SO3, F2, SO4, HM1, F3, SO5, X3, F4, SO6, SO7 and SO8 give sign-off's slack on the
@@ -44,6 +52,12 @@ the rtl check (its layout was older than the RTL) and had no recorded figures; S
 check. SO3 rebuilt F1's commit from a
 clean clone with ``make signoff`` and gave the same layout and figures as SO2. SO4 did the same for
 F2, the current layout, with ``--record``, which wrote ``runs/signoff.csv``.
+
+EC1 to EC4 are runs of ECO 1's stage on F4's routed database (``make eco_layout``), with the flow's
+final report on the extracted layout. EC4 is layout F4-E1 of release 1.1. SO9 to SO12 are sign-off
+runs of ``signoff/fru_eco1.toml``: SO9 and SO11 partial, SO10 a whole run that was stopped after its
+equiv check failed on bit 7 of both credit counters, and SO12 the whole run of F4-E1 that wrote its
+rows into ``runs/signoff.csv`` (``SIGNOFF PASS``, 30 checks passed).
 
 T1 is ``make throughput`` with the workload run of the bench: 1,314 partials per 1,000 cycles at 8
 file entries, 1,346 at 16 (the sign-off bench) and 1,373 at 24, against at least 1,200. T1 ran in

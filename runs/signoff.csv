@@ -13,3 +13,18 @@ fru,setup_slack_ns,0.035924
 fru,synth_cells,39629
 fru,timed_endpoints,63086
 fru,wire_length_um,633066
+fru_eco1,bench_egress_flits_per_kcycle,1000
+fru_eco1,bench_latency_max_cycles,10
+fru_eco1,bench_partials_per_kcycle,1346
+fru_eco1,cell_area_um2,8436.18
+fru_eco1,core_area_um2,25614.1
+fru_eco1,die_area_um2,27123.9
+fru_eco1,excepted_endpoints,0
+fru_eco1,exceptions,1
+fru_eco1,hold_slack_ns,0.009238
+fru_eco1,period_ns,0.943
+fru_eco1,power_mw,58.1704
+fru_eco1,setup_slack_ns,0.035709
+fru_eco1,synth_cells,39497
+fru_eco1,timed_endpoints,63096
+fru_eco1,wire_length_um,633653
