@@ -9,7 +9,9 @@ port hold up to 511 flits. Chip integration fixed those buffers at 256 flits, an
 credit counter of 1.0 wraps to 0 at the 256th credit, after which the port never sends again. The
 layout is F4-E1: F4's routed database with 28 spare cells put to use, no cell added, removed,
 moved or resized, and 63 nets rerouted. The whole sign-off run SO12 of ``signoff/fru_eco1.toml``
-ended in ``SIGNOFF PASS`` and wrote its figures to the record. The record of the fix is *ECO 1: a
+ended in ``SIGNOFF PASS`` and wrote its figures to the record, and the release run SO13
+(``signoff run signoff/fru_eco1.toml --release`` in the working tree, with the locked limits
+compared) ended in ``SIGNOFF PASS`` with lock, rebuilt, goals and record passed. The record of the fix is *ECO 1: a
 ninth egress credit bit in spare cells* in ``runs/``.
 
 What changed from 1.0:

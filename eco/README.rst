@@ -35,9 +35,9 @@ Stage
 ``eco1.tcl`` is the stage on F4's routed database. It finds every object by query: the counter's
 registers by name, its zero test, all-ones chain, send, increment and decrement terms and the reset
 through their pins, and the spares by name from F4's spare-cell list, the nearest groups first.
-Each port takes 12 to 14 gates and one scan flop, 28 spares in all. The new flop goes into the scan chain between
-the two directly joined flops of its own clock leaf that lie nearest to it, and the stage writes the
-new chain order. Only the touched nets are rerouted. ``eco1_report.tcl`` runs in the flow's final
+Each port takes 12 or 14 gates and one scan flop, 28 spares in all. The new flop goes into the scan
+chain between the two directly joined flops of its own clock leaf that lie nearest to it, and the
+stage writes the new chain order. Only the touched nets are rerouted. ``eco1_report.tcl`` runs in the flow's final
 report and marks the used spares in the spare-cell list.
 
 =============================== ==============================================================

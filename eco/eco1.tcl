@@ -257,7 +257,6 @@ global_route -start_incremental
 #   next b  = !rst & (b ^ (i & !s & o | s & !i & z))
 #   nonzero = !z | b
 # The registers give QN only, so q is the inverted count, and the spare flop's QN is !b.
-set chains_file $::env(ECO_CHAINS)
 set changes {}
 foreach port {0 1} {
   set unit "u_egress$port"
@@ -296,7 +295,6 @@ foreach port {0 1} {
     error "eco1: $unit has [llength $nonzero] inverters on its zero test"
   }
   set nonzero [lindex $nonzero 0]
-  set zero_loads [lmap iterm [loads $zero] {[$iterm getInst] getName}]
   set nonzero_loads [lmap iterm [loads $nonzero] {[$iterm getInst] getName}]
 
   # ALL-ONES TEST

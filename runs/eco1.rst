@@ -1,4 +1,4 @@
-ECO 1: a ninth egress credit bit in spare cells (EC1 to EC4, SO9 to SO12)
+ECO 1: a ninth egress credit bit in spare cells (EC1 to EC4, SO9 to SO13)
 =========================================================================
 
 Chip integration fixed the router's buffer for each egress port at 256 flits. Release 1.0 counts
@@ -81,7 +81,13 @@ setup fell to +15.2 ps, on ``z`` through the zero test's AO22 into the queue's c
 the nonzero and zero gates from the spares nearest their loads, at the queue control, so that ``z``
 runs toward its old loads as before, and the flow's estimate came back to +29.4 ps on the counter
 readout path of F4 (+29.6 in F4). SO11 (``--only equiv,rtl,frozen,slack,gatesim,routing``) passed
-every check on EC4, which is F4-E1.
+every check on EC4, which is F4-E1. The whole run SO12 passed 30 checks and wrote the record, and
+the release run SO13 passed 31, with the lock, the rebuilt views and the record compared::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      9 of 9 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS fru_eco1: 31 passed; not applicable: antenna, levels, faults
 
 The project's own equivalence checker ran on the routed netlists of EC2 and of F4-E1 against the
 patched RTL, 30 minutes each on four threads, and both runs ended undecided (``tools/README.rst``
