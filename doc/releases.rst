@@ -11,7 +11,9 @@ layout is F4-E1: F4's routed database with 28 spare cells put to use, no cell ad
 moved or resized, and 63 nets rerouted. The whole sign-off run SO12 of ``signoff/fru_eco1.toml``
 ended in ``SIGNOFF PASS`` and wrote its figures to the record, and the release run SO13
 (``signoff run signoff/fru_eco1.toml --release`` in the working tree, with the locked limits
-compared) ended in ``SIGNOFF PASS`` with lock, rebuilt, goals and record passed. The record of the fix is *ECO 1: a
+compared) ended in ``SIGNOFF PASS`` with lock, rebuilt, goals and record passed. The release commit
+is b76afe1. ``make signoff ECO_SIGNOFF_ARGS=--release`` from a clean clone of it (run SO14) rebuilt
+F4 and F4-E1 with the same DEFs and views and ended in ``SIGNOFF PASS`` for both configurations. The record of the fix is *ECO 1: a
 ninth egress credit bit in spare cells* in ``runs/``.
 
 What changed from 1.0:

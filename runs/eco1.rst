@@ -1,4 +1,4 @@
-ECO 1: a ninth egress credit bit in spare cells (EC1 to EC4, SO9 to SO13)
+ECO 1: a ninth egress credit bit in spare cells (EC1 to EC4, SO9 to SO14)
 =========================================================================
 
 Chip integration fixed the router's buffer for each egress port at 256 flits. Release 1.0 counts
@@ -179,7 +179,10 @@ and out of the new flops keep at least 23.1 ps of hold at FF.
 What was not run
 ----------------
 
-The stage was not run with another thread count, and its repeatability rests on the clean-clone
-run SO14. The project's own equivalence checker gave no answer on the fixed netlist, as above. The
+The stage was not run with another thread count. In the clean-clone run SO14 it gave the same DEF
+as the working tree, and F4-E1 passed its release run there too::
+
+    SIGNOFF PASS fru: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS fru_eco1: 31 passed; not applicable: antenna, levels, faults The project's own equivalence checker gave no answer on the fixed netlist, as above. The
 ``router_depth`` runs were seen to fail on the 1.0 RTL in the project's simulator and in Verilator,
 but not on F4's netlist.

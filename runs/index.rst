@@ -40,6 +40,7 @@ EC4    EC3, gates by their loads       +29.4     0        +7.7    -            0
 SO11   Sign-off of EC4 (6 checks)      +35.7     0        +9.2    -            0      8,436        eco1.rst
 SO12   Record of F4-E1 (whole run)     +35.7     0        +9.2    -            0      8,436        eco1.rst
 SO13   Release run of F4-E1, locked    +35.7     0        +9.2    -            0      8,436        eco1.rst
+SO14   ``make signoff`` of 1.1, clean  +35.7     0        +9.2    2 edges      0      8,436        eco1.rst
 ====== =============================== ========= ======== ======= ============ ====== ============ ==========================
 
 R8, SO1, F1, SO2, SO3, F2, SO4, HM1, F3, SO5, X3, F4, SO6, SO7 and SO8 give sign-off's slack on the
@@ -60,7 +61,9 @@ runs of ``signoff/fru_eco1.toml``: SO9 and SO11 partial, SO10 a whole run that w
 equiv check failed on bit 7 of both credit counters, and SO12 the whole run of F4-E1 that wrote its
 rows into ``runs/signoff.csv`` (``SIGNOFF PASS``, 30 checks passed). SO13 is the release run of
 F4-E1 in the working tree, with the locked limits compared (``SIGNOFF PASS``, 31 checks passed,
-record 17 of 17).
+record 17 of 17). SO14 is ``make signoff ECO_SIGNOFF_ARGS=--release`` from a clean clone of the
+release commit b76afe1 with an empty HOME: the same DEFs of F4 and F4-E1 as the working tree, F4
+signed off with 29 checks passed and F4-E1 as a release with 31.
 
 T1 is ``make throughput`` with the workload run of the bench: 1,314 partials per 1,000 cycles at 8
 file entries, 1,346 at 16 (the sign-off bench) and 1,373 at 24, against at least 1,200. T1 ran in
