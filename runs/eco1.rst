@@ -183,6 +183,8 @@ The stage was not run with another thread count. In the clean-clone run SO14 it 
 as the working tree, and F4-E1 passed its release run there too::
 
     SIGNOFF PASS fru: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-    SIGNOFF PASS fru_eco1: 31 passed; not applicable: antenna, levels, faults The project's own equivalence checker gave no answer on the fixed netlist, as above. The
+    SIGNOFF PASS fru_eco1: 31 passed; not applicable: antenna, levels, faults
+
+The project's own equivalence checker gave no answer on the fixed netlist, as above. The
 ``router_depth`` runs were seen to fail on the 1.0 RTL in the project's simulator and in Verilator,
 but not on F4's netlist.
