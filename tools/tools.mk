@@ -3,6 +3,9 @@
 SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
 synthesize = gatesyn tools/synth.tcl $(1) $(2) $(3)
 
+# The speed grade at 833 ps has a script of its own, which also reads SLVT.
+synthesize_1200 = gatesyn tools/synth_1200.tcl $(1) $(2) $(3)
+
 # PLACE AND ROUTE
 # The layout flow takes this as its OpenROAD executable.
 OPENROAD_EXE := $(or $(shell command -v laypnr),laypnr)
