@@ -39,7 +39,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 SIGNOFF = signoff run signoff/fru.toml -j 4
 SIGNOFF_ARGS ?=
 
-.PHONY: eco_src eco_sim eco_synth eco_layout eco_signoff eco_paths eco_cases all sim model synth floorplan place equiv early throughput ci signoff final handoff update_handoff scan picture vt_mix drop_map clean FORCE
+.PHONY: budget_1200 sim_1200 synth_1200 place_1200 final_1200 signoff_1200 handoff_1200 update_handoff_1200 eco_src eco_sim eco_synth eco_layout eco_signoff eco_paths eco_cases all sim model synth floorplan place equiv early throughput ci signoff final handoff update_handoff scan picture vt_mix drop_map clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -53,7 +53,7 @@ $(1): FORCE $(2)
 endef
 
 # SIMULATION
-# $(call bench_runs,DESIGN_FILE,OUT_DIR,FILES): every run of a design file's bench
+# $(call bench_runs,DESIGN_FILE,OUT_DIR,FILES[,PERIOD_NS]): every run of a design file's bench
 define bench_runs
 	@mkdir -p $(2)
 	printf '%s\n' $(3) > $(2)/files.f
@@ -61,7 +61,7 @@ define bench_runs
 	  | while read -r run; do \
 	      name=$$(echo "$$run" | tr -cs 'a-zA-Z0-9' '_'); \
 	      echo "sim $$run"; \
-	      $(call simulate,$(2)/files.f,fru_tb) $$run +period_ns=0.943 > $(2)/$$name.log 2>&1 \
+	      $(call simulate,$(2)/files.f,fru_tb) $$run +period_ns=$(or $(4),0.943) > $(2)/$$name.log 2>&1 \
 	        || { tail -20 $(2)/$$name.log; exit 1; }; \
 	      tail -1 $(2)/$$name.log | grep -qx 'BENCH PASS' || { tail -20 $(2)/$$name.log; exit 1; }; \
 	    done
@@ -271,6 +271,127 @@ eco_paths: $(ECO_BUILD)/paths/before.txt $(ECO_BUILD)/paths/after.txt
 	  <(awk '{print $$1"|"$$2"|"$$3, $$4, $$5}' $(ECO_BUILD)/paths/after.txt | sort) | tr '|' ' ' \
 	  > $(ECO_BUILD)/paths/table.txt
 	cat $(ECO_BUILD)/paths/table.txt
+
+# SPEED GRADE AT 1.2 GHZ
+# Release 1.1's function laid out again for 833 ps, in the same outline and pins. It builds from
+# the patched sources that eco/design.json lists, with its own constraints, synthesis script and
+# flow settings (fru_1200/config.mk, which includes the block's), in a build folder of its own.
+G_BUILD := build/fru_1200
+G_DESIGN := fru_1200/design.json
+g_list = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(G_DESIGN)"))$(1)))')
+G_RTL_FILES := $(call g_list,["files"])
+G_BENCH_FILES := $(call g_list,["bench"]["files"])
+G_FUNC_SDC := constraints/fru_1200_func.sdc
+G_SHIFT_SDC := constraints/fru_1200_shift.sdc
+G_FLOW_FILES := $(sort $(wildcard fru_1200/*.mk fru_1200/*.tcl))
+G_SYNTH_DIR := $(G_BUILD)/synth
+G_FLOW_WORK := $(G_BUILD)/flow
+G_RESULTS := $(G_FLOW_WORK)/results/asap7/fru/base
+G_PLACED_DEF := $(G_RESULTS)/3_place.odb.def
+G_PLACED_NETLIST := $(G_RESULTS)/3_place.odb.v
+G_FINAL := $(G_BUILD)/final
+FLOW_1200 = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=fru_1200/config.mk DESIGN_NICKNAME=fru FLOW_VARIANT=base WORK_HOME=$(G_FLOW_WORK) \
+  NUM_CORES=$(FLOW_CORES) OPENROAD_EXE=$(OPENROAD_EXE) SYNTH_NETLIST_FILES=$(G_SYNTH_DIR)/fru.v \
+  DONT_USE_CELLS='$(DONT_USE)' \
+  -o $(G_RESULTS)/1_2_yosys.v -o $(G_RESULTS)/1_2_yosys.sdc
+SIGNOFF_1200 = signoff run signoff/fru_1200.toml -j 4
+SIGNOFF_1200_ARGS ?=
+
+sim_1200: $(G_RTL_FILES) $(G_BENCH_FILES) $(MODEL_FILES)
+	$(call bench_runs,$(G_DESIGN),$(G_BUILD)/sim,$(G_RTL_FILES) $(MODEL_FILES) $(G_BENCH_FILES),0.833)
+
+# TIMING BY ENDPOINT CLASS
+# $(call timing_classes,FLOW,DB,PARASITICS,PROPAGATED,SDC,OUT): the worst path of every endpoint
+# with up to 200 ps of slack at SS, grouped by class (scripts/timing_classes.tcl). PARASITICS is a
+# SPEF file, placement or global_routing.
+define timing_classes
+	mkdir -p $(dir $(6))
+	CLASSES_DB=$(abspath $(2)) CLASSES_PARASITICS=$(if $(filter placement global_routing,$(3)),$(3),$(abspath $(3))) \
+	  CLASSES_PROPAGATED=$(4) CLASSES_SDC=$(abspath $(5)) CLASSES_SLACK_MAX=200 CLASSES_OUT=$(abspath $(6)) \
+	  $(1) run RUN_SCRIPT=$(CURDIR)/scripts/timing_classes.tcl RUN_LOG_NAME_STEM=timing_classes \
+	  > $(6).log 2>&1 || { tail -20 $(6).log; exit 1; }
+	cat $(6)
+endef
+
+# The budget of the speed grade: F4's routed layout, with its extracted parasitics, timed at 833 ps.
+$(G_BUILD)/budget/f4_833.txt: $(FLOW_RESULTS)/6_final.odb $(G_FUNC_SDC) scripts/timing_classes.tcl
+	$(call timing_classes,$(FLOW),$(FLOW_RESULTS)/6_final.odb,$(FLOW_RESULTS)/6_final.spef,1,$(G_FUNC_SDC),$@)
+
+budget_1200: $(G_BUILD)/budget/f4_833.txt
+
+# SYNTHESIS AT 833 PS
+$(eval $(call content_stamp,$(G_SYNTH_DIR)/inputs.sha,$(G_DESIGN) $(G_RTL_FILES) $(G_FUNC_SDC) tools/synth_1200.tcl tools/tools.mk,$(SYNTH_VERSION)))
+
+$(G_SYNTH_DIR)/fru.v: $(G_SYNTH_DIR)/inputs.sha
+	rm -rf $(G_SYNTH_DIR)/stages
+	$(call synthesize_1200,$(G_SYNTH_DIR),$(G_FUNC_SDC),$(G_RTL_FILES)) > $(G_SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(G_SYNTH_DIR)/synth.log; exit 1; }
+	sed -n '2,6p' $(G_SYNTH_DIR)/results.txt
+
+synth_1200: $(G_SYNTH_DIR)/fru.v
+
+# FLOOR PLAN AND PLACEMENT AT 833 PS
+$(eval $(call content_stamp,$(G_BUILD)/flow.sha,$(G_SYNTH_DIR)/fru.v $(G_FUNC_SDC) $(G_SHIFT_SDC) $(FLOW_SDC) $(FLOW_FILES) $(G_FLOW_FILES),$(PNR_VERSION) $(DONT_USE)))
+
+$(G_RESULTS)/2_floorplan.odb: $(G_BUILD)/flow.sha
+	rm -rf $(G_FLOW_WORK)
+	mkdir -p $(G_RESULTS)
+	cp $(G_SYNTH_DIR)/fru.v $(G_RESULTS)/1_2_yosys.v
+	cp $(FLOW_SDC) $(G_RESULTS)/1_2_yosys.sdc
+	$(FLOW_1200) floorplan
+
+$(G_RESULTS)/3_place.odb: $(G_RESULTS)/2_floorplan.odb
+	$(FLOW_1200) place
+
+$(G_PLACED_DEF) $(G_PLACED_NETLIST) &: $(G_RESULTS)/3_place.odb
+	$(FLOW_1200) 3_place.odb.def 3_place.odb.v
+
+$(eval $(call content_stamp,$(G_BUILD)/place_checks.sha,$(G_PLACED_DEF) $(G_FUNC_SDC) $(G_SHIFT_SDC) .ci/flow_checks.tcl,))
+
+$(G_BUILD)/place.pass: $(G_BUILD)/place_checks.sha
+	for sdc in $(G_FUNC_SDC) $(G_SHIFT_SDC); do \
+	  PLACED_ODB=$(G_RESULTS)/3_place.odb MODE_SDC=$$sdc \
+	    $(PNR_RUN) -log $(G_BUILD)/flow_checks_$$(basename $$sdc .sdc).log .ci/flow_checks.tcl; \
+	done
+	touch $@
+
+place_1200: $(G_BUILD)/place.pass
+
+$(eval $(call content_stamp,$(G_BUILD)/equiv.sha,$(G_PLACED_NETLIST) $(G_RTL_FILES) tools/equiv.tcl tools/tools.mk,$(EQUIV_VERSION)))
+
+$(G_BUILD)/equiv.pass: $(G_BUILD)/equiv.sha
+	$(call prove_equal,$(G_BUILD)/equiv,$(G_PLACED_NETLIST),$(G_SYNTH_DIR)/stages,$(G_RTL_FILES))
+	touch $@
+
+$(eval $(call content_stamp,$(G_BUILD)/early.sha,$(G_PLACED_DEF) $(G_FUNC_SDC) $(G_SHIFT_SDC) $(G_DESIGN) signoff/fru_1200.toml signoff/fru_1200.limits.toml,))
+
+$(G_BUILD)/early.pass: $(G_BUILD)/early.sha
+	$(SIGNOFF_1200) --early $(G_PLACED_DEF) --out $(G_BUILD)/early
+	touch $@
+
+$(eval $(call content_stamp,$(G_BUILD)/floorplan_check.sha,$(G_PLACED_DEF) $(FLOORPLAN_CHECK) $(FLOW_FILES) $(G_FLOW_FILES),))
+
+$(G_BUILD)/floorplan_check.pass: $(G_BUILD)/floorplan_check.sha
+	SPARE_LIST=none $(FLOW_1200) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+	touch $@
+
+$(eval $(call content_stamp,$(G_BUILD)/function.sha,$(ECO_PATCHES) $(G_DESIGN) $(RTL_FILES) $(BENCH_FILES) $(MODEL_FILES) signoff/fru_1200.toml signoff/fru_1200.limits.toml,))
+
+$(G_BUILD)/function.pass: $(G_BUILD)/function.sha $(ECO_SRC)/applied
+	$(SIGNOFF_1200) --only lock,design,bench --out $(G_BUILD)/function
+	touch $@
+
+# ROUTED LAYOUT AT 833 PS
+$(G_RESULTS)/6_final.odb: $(G_RESULTS)/3_place.odb
+	$(FLOW_1200) finish
+
+$(G_FINAL)/fru.def $(G_FINAL)/fru.gds &: $(G_RESULTS)/6_final.odb
+	mkdir -p $(G_FINAL)
+	cp $(G_RESULTS)/6_final.def $(G_FINAL)/fru.def
+	cp $(G_RESULTS)/6_final.gds $(G_FINAL)/fru.gds
+
+final_1200: $(G_FINAL)/fru.def $(G_FINAL)/fru.gds
 
 # CONTINUOUS INTEGRATION
 $(eval $(call content_stamp,$(BUILD)/function.sha,design.json $(RTL_FILES) $(BENCH_FILES) $(MODEL_FILES) signoff/fru.toml signoff/fru.limits.toml,))
@@ -522,3 +643,104 @@ vt_mix: $(FINAL_DIR)/fru.def scripts/vt_mix.py
 drop_map: build/signoff/fru_eco1/ir/VDD.voltage.csv scripts/drop_map.py
 	python3 scripts/drop_map.py $< power doc/fru_ir_drop_vdd.png
 
+# SPEED GRADE: CHECKS, SIGN-OFF AND HAND-OFF
+# The project's own checks of the speed grade's routed layout, then its sign-off.
+$(G_BUILD)/final_floorplan.pass: $(G_RESULTS)/6_final.odb $(FLOORPLAN_CHECK)
+	CHECK_DESIGN=$(CURDIR)/$(G_RESULTS)/6_final.odb SPARE_LIST=$(CURDIR)/$(G_RESULTS)/spare_cells.txt \
+	  $(FLOW_1200) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_final \
+	  > $(G_BUILD)/final_floorplan.log 2>&1 || { tail -30 $(G_BUILD)/final_floorplan.log; exit 1; }
+	touch $@
+
+signoff_1200: $(G_SYNTH_DIR)/fru.v $(G_FINAL)/fru.def $(G_FINAL)/fru.gds $(G_BUILD)/final_floorplan.pass
+	$(MAKE) --no-print-directory scan SCAN_NETLIST=$(G_RESULTS)/6_final.v SCAN_DIR=$(G_BUILD)/scan
+	$(MAKE) --no-print-directory sim_1200
+	$(MAKE) --no-print-directory handoff_1200
+	$(SIGNOFF_1200) $(SIGNOFF_1200_ARGS)
+
+# Hand-off views of the speed grade, built as release 1.1's are, from its own layout and
+# constraints, for handoff/fru_1200/. The cell keeps the name fru.
+G_HANDOFF_DIR := $(G_BUILD)/handoff
+G_HANDOFF_WORK := $(G_HANDOFF_DIR)/work
+G_HANDOFF_SDC := $(G_HANDOFF_WORK)/fru_func_views.sdc
+G_HANDOFF_FILES := $(addprefix $(G_HANDOFF_DIR)/,$(COMMITTED_VIEWS) $(LARGE_VIEWS))
+G_COMMITTED := handoff/fru_1200
+
+$(G_HANDOFF_SDC): $(G_FUNC_SDC)
+	mkdir -p $(@D)
+	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
+	! grep -q set_driving_cell $@
+
+$(G_HANDOFF_WORK)/fru_%.lib: $(G_RESULTS)/6_final.odb $(G_HANDOFF_SDC) flow/handoff_lib.tcl
+	HANDOFF_CORNER=$* HANDOFF_SDC=$(abspath $(G_HANDOFF_SDC)) HANDOFF_LIB=$(abspath $@) \
+	  $(FLOW_1200) run RUN_SCRIPT=$(abspath flow/handoff_lib.tcl) RUN_LOG_NAME_STEM=handoff_$* \
+	  > $(G_HANDOFF_WORK)/lib_$*.log 2>&1 || { tail -20 $(G_HANDOFF_WORK)/lib_$*.log; exit 1; }
+	test -s $@
+
+$(G_HANDOFF_DIR)/fru_%.lib.gz: $(G_HANDOFF_WORK)/fru_%.lib
+	$(drop_generator_line) $< | gzip -n -9 > $@
+
+$(G_HANDOFF_WORK)/fru.lef: $(G_RESULTS)/6_final.odb flow/handoff_lef.tcl
+	mkdir -p $(@D)
+	HANDOFF_LEF=$(abspath $@) \
+	  $(FLOW_1200) run RUN_SCRIPT=$(abspath flow/handoff_lef.tcl) RUN_LOG_NAME_STEM=handoff_lef \
+	  > $(G_HANDOFF_WORK)/lef.log 2>&1 || { tail -20 $(G_HANDOFF_WORK)/lef.log; exit 1; }
+	test -s $@
+
+$(G_HANDOFF_DIR)/fru.lef: $(G_HANDOFF_WORK)/fru.lef
+	$(drop_generator_line) $< > $@
+
+$(G_HANDOFF_DIR)/fru.v: $(G_RESULTS)/6_final.odb
+	mkdir -p $(@D)
+	$(drop_generator_line) $(G_RESULTS)/6_final.v > $@
+
+$(G_HANDOFF_DIR)/fru.spef: $(G_RESULTS)/6_final.odb
+	mkdir -p $(@D)
+	cp $(G_RESULTS)/6_final.spef $@
+
+$(G_HANDOFF_DIR)/fru.gds: $(G_FINAL)/fru.gds scripts/gds_undate.py
+	mkdir -p $(@D)
+	python3 scripts/gds_undate.py $< $@
+
+$(G_HANDOFF_DIR)/spare_cells.txt: $(G_RESULTS)/6_final.odb
+	mkdir -p $(@D)
+	cp $(G_RESULTS)/spare_cells.txt $@
+
+$(G_HANDOFF_DIR)/SHA256SUMS: $(addprefix $(G_HANDOFF_DIR)/,$(LARGE_VIEWS))
+	cd $(@D) && sha256sum $(LARGE_VIEWS) > SHA256SUMS
+
+$(G_HANDOFF_DIR)/fru_func.sdc: $(G_FUNC_SDC)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(G_HANDOFF_DIR)/fru_shift.sdc: $(G_SHIFT_SDC)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(G_HANDOFF_DIR)/fru.pin_order: flow/fru.pin_order
+	mkdir -p $(@D)
+	cp $< $@
+
+$(G_HANDOFF_WORK)/check.txt: $(G_HANDOFF_FILES) $(G_FINAL)/fru.def flow/handoff_check_lib.tcl flow/handoff_check.tcl
+	rm -f $@.new
+	for corner in $(HANDOFF_CORNERS); do \
+	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(G_HANDOFF_DIR) \
+	    sta -no_init -no_splash -exit flow/handoff_check_lib.tcl >> $@.new 2>&1 || { cat $@.new; exit 1; }; \
+	done
+	HANDOFF_DIR=$(G_HANDOFF_DIR) HANDOFF_DEF=$(G_FINAL)/fru.def HANDOFF_CORNERS='$(HANDOFF_CORNERS)' \
+	  tclsh flow/handoff_check.tcl >> $@.new 2>&1 || { cat $@.new; exit 1; }
+	cat $@.new
+	mv $@.new $@
+
+# The pins and pin order must equal those of F4, so that the speed grade drops into any site.
+$(G_HANDOFF_WORK)/pins.txt: $(BUILD)/handoff/fru.lef $(G_HANDOFF_DIR)/fru.lef flow/fru.pin_order \
+  $(G_HANDOFF_DIR)/fru.pin_order tests/cases/handoff/pins_equal.py
+	python3 tests/cases/handoff/pins_equal.py $(BUILD)/handoff/fru.lef $(G_HANDOFF_DIR)/fru.lef \
+	  flow/fru.pin_order $(G_HANDOFF_DIR)/fru.pin_order > $@.new 2>&1 || { cat $@.new; exit 1; }
+	cat $@.new
+	mv $@.new $@
+
+handoff_1200: $(G_HANDOFF_WORK)/check.txt $(G_HANDOFF_WORK)/pins.txt
+
+update_handoff_1200: $(G_HANDOFF_WORK)/check.txt
+	mkdir -p $(G_COMMITTED)
+	cp $(addprefix $(G_HANDOFF_DIR)/,$(COMMITTED_VIEWS)) $(G_COMMITTED)/
