@@ -651,7 +651,16 @@ $(G_BUILD)/final_floorplan.pass: $(G_RESULTS)/6_final.odb $(FLOORPLAN_CHECK)
 	  > $(G_BUILD)/final_floorplan.log 2>&1 || { tail -30 $(G_BUILD)/final_floorplan.log; exit 1; }
 	touch $@
 
-signoff_1200: $(G_SYNTH_DIR)/fru.v $(G_FINAL)/fru.def $(G_FINAL)/fru.gds $(G_BUILD)/final_floorplan.pass
+# The speed grade's utilization bounds, each seen to fail on a netlist padded past it.
+$(G_BUILD)/cases.txt: $(G_RESULTS)/6_final.odb $(FLOORPLAN_CHECK) fru_1200/config.mk $(wildcard tests/cases/floorplan/*)
+	rm -rf $(G_BUILD)/cases
+	mkdir -p $(G_BUILD)/cases
+	OPENROAD_EXE=$(OPENROAD_EXE) tests/cases/floorplan/util_bounds.sh $(G_BUILD)/cases $(G_RESULTS)/6_final.odb \
+	  $(G_RESULTS)/1_2_yosys.v > $@.new 2>&1 || { cat $@.new; exit 1; }
+	cat $@.new
+	mv $@.new $@
+
+signoff_1200: $(G_SYNTH_DIR)/fru.v $(G_FINAL)/fru.def $(G_FINAL)/fru.gds $(G_BUILD)/final_floorplan.pass $(G_BUILD)/cases.txt
 	$(MAKE) --no-print-directory scan SCAN_NETLIST=$(G_RESULTS)/6_final.v SCAN_DIR=$(G_BUILD)/scan
 	$(MAKE) --no-print-directory sim_1200
 	$(MAKE) --no-print-directory handoff_1200
@@ -739,7 +748,17 @@ $(G_HANDOFF_WORK)/pins.txt: $(BUILD)/handoff/fru.lef $(G_HANDOFF_DIR)/fru.lef fl
 	cat $@.new
 	mv $@.new $@
 
-handoff_1200: $(G_HANDOFF_WORK)/check.txt $(G_HANDOFF_WORK)/pins.txt
+# The consumer test on the committed views of the speed grade, at 833 ps.
+$(G_HANDOFF_WORK)/consumer.txt: $(addprefix $(G_COMMITTED)/,fru.lef fru_SS.lib.gz fru_FF.lib.gz fru.pin_order) \
+  $(wildcard tests/cases/handoff/*)
+	mkdir -p $(@D)
+	OPENROAD_EXE=$(OPENROAD_EXE) tests/cases/handoff/run.sh $(G_COMMITTED)/fru.lef $(G_COMMITTED)/fru_SS.lib.gz \
+	  $(G_COMMITTED)/fru_FF.lib.gz $(G_COMMITTED)/fru.pin_order $(G_HANDOFF_WORK)/consumer 833 > $@.new 2>&1 \
+	  || { cat $@.new; exit 1; }
+	cat $@.new
+	mv $@.new $@
+
+handoff_1200: $(G_HANDOFF_WORK)/check.txt $(G_HANDOFF_WORK)/consumer.txt $(G_HANDOFF_WORK)/pins.txt
 
 update_handoff_1200: $(G_HANDOFF_WORK)/check.txt
 	mkdir -p $(G_COMMITTED)

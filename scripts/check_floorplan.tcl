@@ -23,6 +23,27 @@ proc setting {name} {
   return $::env($name)
 }
 
+# Bounds in percent of the core from a flow setting in the form given (MIN MAX or MAX), or
+# the block's own bounds when the setting is not given. A value that cannot be read stops the check.
+proc share_bounds {name form own} {
+  if {![info exists ::env($name)]} {
+    return [list {*}$own "the block's own bounds"]
+  }
+  set values [regexp -all -inline {\S+} $::env($name)]
+  if {[llength $values] != [llength $form]} {
+    error "$name is '$::env($name)', $form expected"
+  }
+  foreach value $values {
+    if {![regexp {^(0|[1-9][0-9]*)(\.[0-9]+)?$} $value] || $value > 100} {
+      error "$name is '$::env($name)', not percentages"
+    }
+  }
+  if {[lindex $values 0] > [lindex $values end]} {
+    error "$name is '$::env($name)', its minimum above its maximum"
+  }
+  return [list {*}$values $name]
+}
+
 proc um {value} {
   return [format %.3f [expr {double($value) / $::dbu}]]
 }
@@ -258,7 +279,10 @@ check outline {
 }
 
 # UTILIZATION
+# A speed grade gives its own bounds as FLOORPLAN_START_UTIL (min and max) and
+# FLOORPLAN_PLACED_UTIL (max). The block gives neither.
 check utilization_start {
+  lassign [share_bounds FLOORPLAN_START_UTIL {MIN MAX} {50 54}] low high source
   set netlist [expr {[info exists ::env(CHECK_NETLIST)] ? $::env(CHECK_NETLIST) : "$::env(RESULTS_DIR)/1_2_yosys.v"}]
   set file [open $netlist]
   set area 0.0
@@ -279,12 +303,13 @@ check utilization_start {
     error "no cell found in $netlist"
   }
   set share [expr {100.0 * $area / $core_area}]
-  list [expr {$share >= 50.0 && $share <= 54.0}] \
-    [format "%.1f%% of the core (52%% wanted) from %d cells and macros of the synthesized netlist, %.0f um2" \
-      $share $count $area]
+  list [expr {$share >= $low && $share <= $high}] \
+    [format "%.1f%% of the core (%s to %s%% by %s) from %d cells and macros of the synthesized netlist, %.0f um2" \
+      $share $low $high $source $count $area]
 }
 
 check utilization_placed {
+  lassign [share_bounds FLOORPLAN_PLACED_UTIL MAX 70] high source
   set area 0.0
   set unplaced 0
   set count 0
@@ -299,8 +324,9 @@ check utilization_placed {
     incr count
   }
   set share [expr {100.0 * $area / $core_area}]
-  list [expr {$unplaced == 0 && $share <= 70.0}] \
-    [format "%.1f%% of the core (at most 70%%) in %d instances without fill, %d unplaced" $share $count $unplaced]
+  list [expr {$unplaced == 0 && $share <= $high}] \
+    [format "%.1f%% of the core (at most %s%% by %s) in %d instances without fill, %d unplaced" \
+      $share $high $source $count $unplaced]
 }
 
 # WINDOW SRAMS

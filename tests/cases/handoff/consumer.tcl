@@ -127,7 +127,7 @@ foreach {name from to} {wire_in u_launch/QN u_fru/in0_valid wire_out u_fru/out0_
 }
 
 # TIMING CHECK
-create_clock -name clk -period 943 [get_ports clk]
+create_clock -name clk -period $::env(CLOCK_PERIOD_PS) [get_ports clk]
 source $platform/setRC.tcl
 estimate_parasitics -placement
 

@@ -1,9 +1,14 @@
 #!/bin/bash
-# usage: run.sh LEF SS_LIB FF_LIB PIN_ORDER OUTDIR
+# usage: run.sh LEF SS_LIB FF_LIB PIN_ORDER OUTDIR [PERIOD_PS]
 # The views must pass the consumer test, and a LEF with one pin moved must fail it on the pin check.
 set -u
-if [ $# -ne 5 ]; then
-  echo "usage: $0 LEF SS_LIB FF_LIB PIN_ORDER OUTDIR" >&2
+if [ $# -lt 5 ] || [ $# -gt 6 ]; then
+  echo "usage: $0 LEF SS_LIB FF_LIB PIN_ORDER OUTDIR [PERIOD_PS]" >&2
+  exit 2
+fi
+period=${6:-943}
+if ! [[ $period =~ ^[0-9]+(\.[0-9]+)?$ ]] || [[ $period =~ ^[0.]+$ ]]; then
+  echo "$0: the clock period '$period' is not a positive number of ps" >&2
   exit 2
 fi
 : "${OPENROAD_EXE:?OPENROAD_EXE must name the place and route executable}"
@@ -17,7 +22,7 @@ mkdir -p "$5"
 out=$(cd "$5" && pwd)
 
 consumer() {
-  BLOCK_LEF="$1" BLOCK_LIB_SS="$ss_lib" BLOCK_LIB_FF="$ff_lib" PIN_ORDER="$pin_order" \
+  BLOCK_LEF="$1" BLOCK_LIB_SS="$ss_lib" BLOCK_LIB_FF="$ff_lib" PIN_ORDER="$pin_order" CLOCK_PERIOD_PS="$period" \
     "$OPENROAD_EXE" -no_init -exit -threads 2 "$here/consumer.tcl"
 }
 
