@@ -39,7 +39,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 SIGNOFF = signoff run signoff/fru.toml -j 4
 SIGNOFF_ARGS ?=
 
-.PHONY: budget_1200 sim_1200 synth_1200 place_1200 final_1200 signoff_1200 handoff_1200 update_handoff_1200 eco_src eco_sim eco_synth eco_layout eco_signoff eco_paths eco_cases all sim model synth floorplan place equiv early throughput ci signoff final handoff update_handoff scan picture vt_mix drop_map clean FORCE
+.PHONY: leakage_1200 budget_1200 sim_1200 synth_1200 place_1200 final_1200 signoff_1200 handoff_1200 update_handoff_1200 eco_src eco_sim eco_synth eco_layout eco_signoff eco_paths eco_cases all sim model synth floorplan place equiv early throughput ci signoff final handoff update_handoff scan picture vt_mix drop_map clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -423,7 +423,8 @@ $(ECO_BUILD)/function.pass: $(ECO_BUILD)/function.sha $(ECO_SRC)/applied
 	touch $@
 
 CI_STEPS := $(BUILD)/function.pass $(BUILD)/place.pass $(BUILD)/equiv.pass $(BUILD)/early.pass \
-  $(BUILD)/floorplan_check.pass $(ECO_BUILD)/function.pass
+  $(BUILD)/floorplan_check.pass $(ECO_BUILD)/function.pass \
+  $(G_BUILD)/function.pass $(G_BUILD)/place.pass $(G_BUILD)/early.pass $(G_BUILD)/floorplan_check.pass
 
 ci: tools-present $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
@@ -449,12 +450,14 @@ $(BUILD)/final_floorplan.pass: $(FLOW_RESULTS)/6_final.odb $(FLOORPLAN_CHECK)
 	  RUN_LOG_NAME_STEM=check_floorplan_final
 	touch $@
 
-# Release 1.0 (layout F4) and release 1.1 (ECO 1 on F4) are signed off one after the other.
+# Release 1.0 (layout F4), release 1.1 (ECO 1 on F4) and release 1.2 (the speed grade) are
+# signed off one after the other.
 signoff: $(SYNTH_DIR)/fru.v $(FINAL_DIR)/fru.def $(FINAL_DIR)/fru.gds $(BUILD)/final_floorplan.pass
 	$(MAKE) --no-print-directory scan
 	$(MAKE) --no-print-directory sim
 	$(SIGNOFF) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory eco_signoff
+	$(MAKE) --no-print-directory signoff_1200
 
 # The project's own checks of the fixed layout, as for F4, then its sign-off.
 SIGNOFF_ECO = signoff run signoff/fru_eco1.toml -j 4
@@ -644,6 +647,22 @@ drop_map: build/signoff/fru_eco1/ir/VDD.voltage.csv scripts/drop_map.py
 	python3 scripts/drop_map.py $< power doc/fru_ir_drop_vdd.png
 
 # SPEED GRADE: CHECKS, SIGN-OFF AND HAND-OFF
+# Leakage at TT of F4 and of the speed grade, from each routed layout and its extraction.
+define leakage
+	LEAKAGE_DB=$(abspath $(2)/6_final.odb) LEAKAGE_SPEF=$(abspath $(2)/6_final.spef) LEAKAGE_SDC=$(abspath $(3)) \
+	  LEAKAGE_OUT=$(abspath $(4)) $(1) run RUN_SCRIPT=$(CURDIR)/scripts/report_leakage.tcl RUN_LOG_NAME_STEM=leakage \
+	  > $(4).log 2>&1 || { tail -20 $(4).log; exit 1; }
+endef
+
+$(G_BUILD)/leakage.txt: $(FLOW_RESULTS)/6_final.odb $(G_RESULTS)/6_final.odb scripts/report_leakage.tcl
+	mkdir -p $(@D)
+	$(call leakage,$(FLOW),$(FLOW_RESULTS),$(FUNC_SDC),$(@D)/leakage_f4.txt)
+	$(call leakage,$(FLOW_1200),$(G_RESULTS),$(G_FUNC_SDC),$(@D)/leakage_1200.txt)
+	{ echo "F4: $$(tail -1 $(@D)/leakage_f4.txt)"; echo "fru_1200: $$(tail -1 $(@D)/leakage_1200.txt)"; } > $@
+	cat $@
+
+leakage_1200: $(G_BUILD)/leakage.txt
+
 # The project's own checks of the speed grade's routed layout, then its sign-off.
 $(G_BUILD)/final_floorplan.pass: $(G_RESULTS)/6_final.odb $(FLOORPLAN_CHECK)
 	CHECK_DESIGN=$(CURDIR)/$(G_RESULTS)/6_final.odb SPARE_LIST=$(CURDIR)/$(G_RESULTS)/spare_cells.txt \

@@ -14,6 +14,12 @@ export FUNC_SDC_FILE = $(FRU_ROOT)/constraints/fru_1200_func.sdc
 # Flops keep the Vt that synthesis gave them.
 export POST_FLOORPLAN_TCL = $(FRU_1200)/scan_swap.tcl
 
+# LEAKAGE RECOVERY
+# After the block's repair at global route, cells on paths with more than 25 ps to spare
+# go back to a leaner Vt or a smaller size.
+export POST_GLOBAL_ROUTE_TCL = $(FRU_1200)/route_repair.tcl
+export RECOVER_SETUP_MARGIN  = 25
+
 # FLOOR PLAN CHECK
 # The outline is fixed, so a netlist built for 833 ps may fill more of the core.
 export FLOORPLAN_START_UTIL  = 50 60
