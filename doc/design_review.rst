@@ -194,5 +194,67 @@ request, *FRU interface*, the egress RTL, the spare-cell list and the sign-off c
      - lock check of ``fru_eco1``, the release run's record check
 
 The same reading found that bit 27 of the configuration packet counter cannot be reached by port
-traffic in a short run, so the bench loads the counter by a hierarchical assignment to test its
-upper bits.
+traffic in a short run. A load of the counter by a hierarchical assignment in the bench is the usual
+test of its upper bits, but sign-off's design check refuses such an assignment, so the bit stays a
+surviving mutant (README, known weaknesses).
+
+Speed grade review
+------------------
+
+The plan for the speed grade at 1.2 GHz (configuration ``fru_1200``, a new layout of release 1.1's
+function at 833 ps in 1.0's outline and pins) was reviewed in the same way before work began,
+against the requirements, the plan, the released records, scripts and constraints, and the sign-off
+command's notes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 8 30 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SG-1 The period lives in files that F4 reads
+     - The 943 ps period is in the block's SDC, which synthesis, the layout flow and 1.1's SDC view
+       all read. Left alone, the speed grade fails the sdc and power checks at 833 ps and is placed
+       for 943 ps. Edited, F4's DEF and 1.1's rebuilt SDC view change and 1.1's release run fails.
+     - high
+     - The speed grade has its own SDC of each mode, its own synthesis script and flow settings
+       (``fru_1200/config.mk``, which includes the block's and overrides what differs). No file
+       that F4 reads changes.
+     - clean-clone ``make signoff`` of all three configurations: F4's DEF as in 1.1, ``fru_eco1``
+       rebuilt 9 of 9, ``fru_1200``'s sdc and power checks at 0.833 ns
+   * - SG-2 Crossbar budget from an estimate
+     - The crossbar was budgeted at 550 ps, but the port-region runs measured it at -112 ps after
+       global route at 943 ps, so at 833 ps it is about -100 ps after the same sizing.
+     - high
+     - The budget comes from a timing analysis of F4's extracted database at 833 ps by endpoint
+       class, before G1.
+     - run B1 (*Speed grade budget*), sign-off's slack check on the speed grade
+   * - SG-3 Macro inputs left out of the budget
+     - The 1,128 macro input pins had +80 to +250 ps after placement at 943 ps, with the macros
+       clocked 50 ps early for their hold, and fall to about -80 to +90 ps at 833 ps.
+     - high
+     - Rows for window and queue macro inputs in the same analysis. The 50 ps lead stays.
+     - run B1 by macro pin class, hold at FF on the macro pins in the speed grade's sign-off
+   * - SG-4 SLVT flops cannot appear
+     - Synthesis reads LVT and RVT only, and the scan swap maps every flop to LVT. An SLVT swap
+       after the last hold repair takes about 4 ps of clock to output at FF from a hold margin
+       of 7 ps.
+     - medium
+     - The speed grade's synthesis reads SLVT and may take SLVT flops, and its scan swap keeps
+       each flop's Vt, so hold is repaired on them.
+     - Vt report of the speed grade's layout, sign-off hold at FF
+   * - SG-5 Floor plan check bound
+     - The floor plan check holds the synthesized netlist to 50 to 54% of the core, so a netlist
+       at 833 ps that grows by more than about 3,000 cells fails it on every landing.
+     - medium
+     - The check takes its bounds from the flow settings. The speed grade allows 60% for the
+       netlist and 70% for the placed design in the fixed outline.
+     - floor plan check on the speed grade's placed and routed databases, fault cases on netlists
+       padded to 60.1% and 59.9%
+
+The same reading noted that the shift-mode port shares become those of 833 ps (42% in, 46% out),
+that the consumer test had 943 ps written in, that the speed grade's views keep the cell name
+``fru`` in a folder of their own, and that a release run cannot pass with a miss listed.

@@ -1,0 +1,95 @@
+Speed grade layouts G1 and G2
+=============================
+
+The budget run B1 (*Speed grade budget: F4 timed at 833 ps*) showed 2,903 failing endpoints at
+833 ps, most of them on moderate paths built of RVT and LVT cells. The first lever of the plan, a
+synthesis at 833 ps with SLVT available, was therefore tried first, and it closed the clock on its
+own. The placement, clock and RTL levers of the plan were not needed and were not run.
+
+G1: synthesis at 833 ps with SLVT
+---------------------------------
+
+``tools/synth_1200.tcl`` is the block's synthesis script with three changes: it reads the SLVT
+libraries beside LVT and RVT, it allows SLVT flops (the speed grade's scan swap,
+``fru_1200/scan_swap.tcl``, keeps each flop's Vt), and it synthesizes at high effort. Three trial
+syntheses of the patched RTL at 833 ps decided the settings:
+
+=============================== ========== ========== ============ ============ ==========
+Trial                           Cells      SLVT cells SLVT flops   Worst, ideal Estimate
+=============================== ========== ========== ============ ============ ==========
+Default effort                  39,519     5,192      90           -44.9 ps     met, 3 ps
+High effort                     39,059     3,658      68           -43.4 ps     met, 7 ps
+Default effort, SLVT priced up  39,710     554        59           -35.4 ps     met, 2 ps
+=============================== ========== ========== ============ ============ ==========
+
+"Worst, ideal" is synthesis's own report with ideal clocks and wires by fan-out, and "Estimate" its
+estimate of the layout. High effort gave the fewest cells and the best estimate, so it was kept. The
+SLVT flops that synthesis took are bank pipeline registers (58 of 68, the launching end of the
+accumulate loop), crossbar queue registers and a few others.
+
+The rest of G1 is the block's flow with the speed grade's constraints. At global route the flow
+read -13.5 ps (TNS -23 ps) on two crossbar endpoints, with 3 gcell edges over by one track each, as
+in F4, so G1 went on to detailed routing. It routed with 0 violations, and the flow's final report
+gave +40.6 ps of setup at SS and +9.7 ps of hold at FF.
+
+Sign-off's timing group on G1 (``signoff run signoff/fru_1200.toml --only timing``) passed every
+item. Slack in ps:
+
+===== ============= ============= ============= =============
+Mode  Setup SS      Setup FF      Hold SS       Hold FF
+===== ============= ============= ============= =============
+func  +48.2         +267.0        +27.6         +9.0
+shift +4,244.9      +4,947.2      +27.6         +9.0
+===== ============= ============= ============= =============
+
+The same classes as in B1, on G1's routed database with the flow's extraction (slack in ps at SS):
+
+===================== ============ ============
+Class                 F4 at 833    G1
+===================== ============ ============
+accumulate loop       -73.9        +43.4
+crossbar              -62.8        +40.6
+window macro inputs   -40.6        +64.1
+queue macro inputs    -60.4        +52.9
+counter readout       -80.4        +44.4
+bank pipeline         -47.7        +49.3
+egress                -53.4        +47.3
+ports                 +71.4        +120.4
+rest                  -50.8        +59.6
+===================== ============ ============
+
+G1 has 51,558 cells (F4 49,727), 3,284 hold buffers (F4 3,369) and 17.1% SLVT cells (F4 5.5%).
+Its standard cells leak 134.6 uW at TT against F4's 69.6 uW (``make leakage_1200``). The clock
+tree's skew at SS is 84 ps by the flow's report, with the gated file entries latest, which costs
+the loop nothing, and the router-port registers lie within 21.6 ps of the mean (bar 41.7 ps).
+
+G2: leakage recovery
+--------------------
+
+G1 kept more than 40 ps of setup everywhere, while its SLVT share and leakage were about twice
+F4's. G2 adds one step after the block's repair at global route (``fru_1200/route_repair.tcl``):
+``repair_timing -recover_power 100`` with a setup margin of 25 ps, which moves cells on paths with
+slack to spare back to a leaner Vt or a smaller size, then legalizes and routes the changes
+incrementally. The stock flow's own recovery step (``RECOVER_POWER``) stops with STA-0103 under two
+corners, so it is not used.
+
+The trial of G2 on G1's clock tree database, with 6 threads:
+
+================= ============ ============ ========== ============ ===========
+Run               Setup SS     Hold FF      SLVT       Leakage TT   Hold buffers
+================= ============ ============ ========== ============ ===========
+G1                +40.6        +9.7         17.1%      134.6 uW     3,284
+G2 trial          +43.2        +8.9         14.4%      121.8 uW     3,284
+================= ============ ============ ========== ============ ===========
+
+The figures are the flow's final report. G2 keeps the setup margin, costs 0.8 ps of hold at FF and
+saves 10% of the leakage. It is the speed grade's layout, rebuilt from the committed settings by
+``make final_1200``.
+
+What was not run
+----------------
+
+* The placement lever (crossbar head wires, counters beside egress 0's queue macros, the B0
+  lookup beside the window pins, a reshaped file region), useful skew and any RTL change. None was
+  needed, and none was tried.
+* A Vt swap by slack on the routed database, which might save more leakage than the recovery did.
