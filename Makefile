@@ -26,11 +26,12 @@ PLACED_NETLIST := $(FLOW_RESULTS)/3_place.odb.v
 FINAL_DIR := $(BUILD)/final
 
 # The flow takes the synthesized netlist as it is. Its own synthesis outputs are marked old,
-# so that it never tries to remake them. The platform sets DONT_USE_CELLS after the design's
+# so that it never tries to remake them. It runs as one job even under make -j, because its
+# rules make some files as side effects of others. The platform sets DONT_USE_CELLS after the design's
 # settings, so the list that keeps out DFFHQx4 (no scan twin) is given here.
 FLOW_CORES ?= 6
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
-FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/config.mk DESIGN_NICKNAME=fru FLOW_VARIANT=base WORK_HOME=$(FLOW_WORK) \
   NUM_CORES=$(FLOW_CORES) OPENROAD_EXE=$(OPENROAD_EXE) SYNTH_NETLIST_FILES=$(SYNTH_DIR)/fru.v \
   DONT_USE_CELLS='$(DONT_USE)' \
@@ -214,7 +215,7 @@ eco_synth: $(ECO_SYNTH_DIR)/fru.v
 ECO_FLOW_WORK := $(ECO_BUILD)/flow
 ECO_RESULTS := $(ECO_FLOW_WORK)/results/asap7/fru/eco1
 ECO_FINAL := $(ECO_BUILD)/final
-FLOW_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+FLOW_ECO = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/config.mk DESIGN_NICKNAME=fru FLOW_VARIANT=eco1 WORK_HOME=$(ECO_FLOW_WORK) \
   NUM_CORES=$(FLOW_CORES) OPENROAD_EXE=$(OPENROAD_EXE) SYNTH_NETLIST_FILES=$(ECO_SYNTH_DIR)/fru.v \
   DONT_USE_CELLS='$(DONT_USE)' POST_FINAL_REPORT_TCL=$(CURDIR)/eco/eco1_report.tcl
@@ -290,7 +291,7 @@ G_RESULTS := $(G_FLOW_WORK)/results/asap7/fru/base
 G_PLACED_DEF := $(G_RESULTS)/3_place.odb.def
 G_PLACED_NETLIST := $(G_RESULTS)/3_place.odb.v
 G_FINAL := $(G_BUILD)/final
-FLOW_1200 = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+FLOW_1200 = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=fru_1200/config.mk DESIGN_NICKNAME=fru FLOW_VARIANT=base WORK_HOME=$(G_FLOW_WORK) \
   NUM_CORES=$(FLOW_CORES) OPENROAD_EXE=$(OPENROAD_EXE) SYNTH_NETLIST_FILES=$(G_SYNTH_DIR)/fru.v \
   DONT_USE_CELLS='$(DONT_USE)' \
