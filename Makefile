@@ -40,7 +40,7 @@ FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 SIGNOFF = signoff run signoff/fru.toml -j 4
 SIGNOFF_ARGS ?=
 
-.PHONY: leakage_1200 budget_1200 sim_1200 synth_1200 place_1200 final_1200 signoff_1200 handoff_1200 update_handoff_1200 eco_src eco_sim eco_synth eco_layout eco_signoff eco_paths eco_cases all sim model synth floorplan place equiv early throughput ci signoff final handoff update_handoff scan picture vt_mix drop_map clean FORCE
+.PHONY: picture_1200 vt_mix_1200 leakage_1200 budget_1200 sim_1200 synth_1200 place_1200 final_1200 signoff_1200 handoff_1200 update_handoff_1200 eco_src eco_sim eco_synth eco_layout eco_signoff eco_paths eco_cases all sim model synth floorplan place equiv early throughput ci signoff final handoff update_handoff scan picture vt_mix drop_map clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -638,10 +638,18 @@ picture: $(ECO_FINAL)/fru.def scripts/layout_picture.tcl scripts/unit_map.py
 	  || { tail -20 build/picture.log; exit 1; }
 	python3 scripts/unit_map.py $(ECO_FINAL)/fru.def doc/fru_units.png
 
+# doc/fru_1200_units.png, the speed grade's placement coloured by unit.
+picture_1200: $(G_FINAL)/fru.def scripts/unit_map.py
+	python3 scripts/unit_map.py $(G_FINAL)/fru.def doc/fru_1200_units.png
+
 # Cell count and area by Vt of the final layout, and the kinds of cell that are SLVT.
 vt_mix: $(FINAL_DIR)/fru.def scripts/vt_mix.py
 	python3 scripts/vt_mix.py $< > $(BUILD)/vt_mix.txt
 	cat $(BUILD)/vt_mix.txt
+
+vt_mix_1200: $(G_FINAL)/fru.def scripts/vt_mix.py
+	python3 scripts/vt_mix.py $< > $(G_BUILD)/vt_mix.txt
+	cat $(G_BUILD)/vt_mix.txt
 
 # The drop map is drawn from the per-pin voltages of the last whole sign-off run of F4-E1.
 drop_map: build/signoff/fru_eco1/ir/VDD.voltage.csv scripts/drop_map.py
