@@ -425,7 +425,8 @@ $(ECO_BUILD)/function.pass: $(ECO_BUILD)/function.sha $(ECO_SRC)/applied
 
 CI_STEPS := $(BUILD)/function.pass $(BUILD)/place.pass $(BUILD)/equiv.pass $(BUILD)/early.pass \
   $(BUILD)/floorplan_check.pass $(ECO_BUILD)/function.pass \
-  $(G_BUILD)/function.pass $(G_BUILD)/place.pass $(G_BUILD)/early.pass $(G_BUILD)/floorplan_check.pass
+  $(G_BUILD)/function.pass $(G_BUILD)/place.pass $(G_BUILD)/equiv.pass $(G_BUILD)/early.pass \
+  $(G_BUILD)/floorplan_check.pass
 
 ci: tools-present $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"

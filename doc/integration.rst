@@ -56,6 +56,37 @@ The Liberty views leave out the block's 5% derates, because a top that derates e
 them once. Flat timing of the block gives the views' figures times 1.05 (``out0_valid`` clock to
 output 421.5 ps at SS against 401.1 ps in the view).
 
+Speed grade at 1.2 GHz
+----------------------
+
+Release 1.2 (*FRU releases*, section "Release 1.2") is the same block laid out for 833 ps, for the
+chip's faster bin. It drops into any of the six sites in place of release 1.1: the outline, pins,
+pin order, layers, macro placement and supply pin shapes are 1.0's, and the cell is still named
+``fru``. Its views are in ``handoff/fru_1200/``, and the chip picks one set for each bin. The port
+budgets stay at 350 ps in and 380 ps out, counted as above.
+
+The consumer test of the 1.2 views at 833 ps (run G2H, hold slack in ps):
+
+========================================== ======== ========
+Case                                       SS       FF
+========================================== ======== ========
+Ideal clock, ``in0_valid``                 275.4    141.6
+Ideal clock, ``out0_valid``                159.3    85.5
+Router register at the ``clk`` pin, in     -6.4     -39.1
+Router register at the ``clk`` pin, out    319.9    182.3
+========================================== ======== ========
+
+The rule for the chip's tree is the same as for release 1.1, with less room. With the router's port
+registers at the block's mean arrival (the ideal clock), ``in0_valid`` keeps 141.6 ps of hold at FF.
+A router register clocked straight from the ``clk`` pin misses hold on ``in0_valid`` at both corners,
+by 6.4 ps at SS and 39.1 ps at FF. The views' hold requirement on ``in0_valid`` is 80.6 ps at SS
+and 73.2 ps at FF, against 52.7 and 62.7 ps in release 1.1, because the speed grade's clock reaches
+its port registers later (282 ps at SS against 234 ps). Such a register needs at least
+40 ps more clock delay at FF, or hold repair on its wire, plus the chip's own margin. ``out0_valid``
+keeps 182.3 ps of hold at FF in that case, which bounds how late the router's capture register may
+be clocked. Setup at SS keeps 600.1 ps into ``in0_valid`` and 455.6 ps from ``out0_valid`` with the
+router register at the pin.
+
 Reset
 -----
 

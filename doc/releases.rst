@@ -1,6 +1,35 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 is a speed grade of the block for the chip's faster bin: release 1.1's function laid
+out again for 833 ps (1.2 GHz), as a drop-in for any of the six sites. The outline, pins, pin order,
+layers, macro placement and supply pin shapes are 1.0's, the LEF's pins and the pin order equal
+1.0's, and the cell is still named ``fru``. The layout is G2. The whole sign-off run SO16 of
+``signoff/fru_1200.toml`` ended in ``SIGNOFF PASS`` with 29 checks passed and wrote the
+configuration's rows into the record. The budget, the layouts and the sign-off runs are recorded in
+*Speed grade budget: F4 timed at 833 ps* and *Speed grade layouts G1 and G2* in ``runs/``.
+
+What is new:
+
+* ``signoff/fru_1200.toml`` with the locked ``fru_1200.limits.toml``: the block's limits with the
+  clock at 0.833 ns, the shift mode's port shares of 833 ps (42% in, 46% out) and the macro power
+  estimates scaled to 1.2 GHz (5.7 mW per window macro, 2.3 mW per queue macro).
+* ``fru_1200/``: the design file, which lists release 1.1's patched sources with the clock at
+  0.833 ns and its twelve bench runs, the flow settings over the block's, the scan swap that keeps
+  each flop's Vt and the leakage recovery after repair at global route.
+* ``constraints/fru_1200_func.sdc`` and ``constraints/fru_1200_shift.sdc``, and the synthesis script
+  ``tools/synth_1200.tcl``, which reads SLVT and allows SLVT flops.
+* The hand-off views in ``handoff/fru_1200/``, under the same names as 1.1's.
+
+The RTL, the bench, the floor plan, the clock tree scripts and every file that F4 reads are those
+of release 1.1, so ``make final`` still rebuilds F4 and ``make eco_layout`` F4-E1 with the same
+DEFs. ``make final_1200`` builds the speed grade's layout into ``build/fru_1200/final/``, and
+``make signoff_1200`` runs its own checks, its views and its sign-off. ``make signoff`` signs off
+all three configurations in turn.
+
 Release 1.1
 -----------
 
@@ -81,7 +110,7 @@ Command                                 What it builds
                                         consumer test of the committed views
 ``make update_handoff``                 Copies the small views into ``handoff/``
 ``make signoff``                        All of the above for F4 with its whole sign-off run, then
-                                        ``make eco_signoff``
+                                        ``make eco_signoff`` and ``make signoff_1200``
 ``make eco_layout``                     ECO 1 on F4's routed database: DEF and GDS of F4-E1 in
                                         ``build/eco1/final/``
 ``make eco_signoff``                    F4-E1, its own checks and fault cases, the scan shift and
@@ -90,13 +119,26 @@ Command                                 What it builds
 ``make vt_mix``                         Cell count and area by Vt of the final layout
 ``make picture``                        The layout pictures and the unit map in ``doc/``
 ``make throughput``                     The workload at 8 and 24 accumulator entries
+``make final_1200``                     Synthesis at 833 ps and the layout flow to the speed
+                                        grade's DEF and GDS in ``build/fru_1200/final/``
+``make handoff_1200``                   Every view of the speed grade in
+                                        ``build/fru_1200/handoff/``, with the checks, the pin
+                                        check against F4 and the consumer test at 833 ps
+``make update_handoff_1200``            Copies the speed grade's small views into
+                                        ``handoff/fru_1200/``
+``make signoff_1200``                   The speed grade, its own checks and fault cases, the scan
+                                        shift and four-state simulations, the views and its whole
+                                        sign-off run
+``make budget_1200``                    F4 timed at 833 ps by endpoint class
+``make leakage_1200``                   Leakage at TT of F4 and of the speed grade
 ======================================= ==========================================================
 
 The layout flow and the ECO stage repeat themselves byte for byte at a fixed thread count, so the
 DEF, netlist and SPEF of a rebuild equal the released ones, and the GDS does too once its dates are
 cleared. A rebuilt netlist, SPEF or GDS can be compared with ``handoff/SHA256SUMS`` by ``sha256sum
--c`` in ``build/eco1/handoff/``. The whole sign-off run of ``signoff/fru_eco1.toml`` compares the
-small views with ``handoff/`` itself.
+-c`` in ``build/eco1/handoff/``, and the speed grade's with ``handoff/fru_1200/SHA256SUMS`` in
+``build/fru_1200/handoff/``. The whole sign-off runs of ``signoff/fru_eco1.toml`` and
+``signoff/fru_1200.toml`` compare the small views with ``handoff/`` and ``handoff/fru_1200/``.
 
 What stays open
 ---------------

@@ -231,6 +231,55 @@ pin to its port register and about 530 ps from an output register to its pin, af
 the port registers are placed next to their pins. The 50 ps of hold at the macro inputs applies at
 every corner, since the fast corner uses the same typical view.
 
+Speed grade at 833 ps
+---------------------
+
+Release 1.2 is release 1.1's function laid out again for the chip's faster bin, at 833 ps
+(1.2 GHz), in the same outline, pins, pin order, macro placement and power-grid pin shapes
+(configuration ``fru_1200``). The corner, derates, uncertainties and the router's 350 ps in and
+380 ps out stay as above, since the router's own flop-to-pin delays do not shrink with the period.
+The shift mode keeps the functional share of 833 ps at its ports (42% in, 46% out).
+
+================================================== ===========
+Item                                               ps
+================================================== ===========
+Period                                             833
+Setup uncertainty                                  -30
+LVT scan flop clock-to-Q and setup                 -120
+Clock skew and 5% derate                           -65
+Logic and wire                                     about 620
+================================================== ===========
+
+The estimates of the 1.0 plan proved optimistic, so the budget that the speed grade was laid out
+against is a timing analysis of F4's routed database at 833 ps, by endpoint class (run B1). The
+worst slack of each class at SS, with the flow's extraction:
+
+===================================== ============ ============ ============
+Class                                 At 943 ps    At 833 ps    Failing
+===================================== ============ ============ ============
+Accumulate loop (file entries)        +36.1        -73.9        1,977
+Crossbar and bank queues              +47.2        -62.8        389
+Window macro inputs                   +69.4        -40.6        3
+Queue macro inputs                    +49.6        -60.4        98
+Counter readout                       +29.6        -80.4        70
+Bank pipelines                        +62.3        -47.7        216
+Egress                                +56.6        -53.4        107
+Router ports                          +181.4       +71.4        0
+===================================== ============ ============ ============
+
+About 110 ps had to be found on every class but the ports. The levers, in order, were synthesis at
+833 ps with SLVT available (SLVT flops included, where synthesis takes them), SLVT in repair,
+placement of the crossbar, counters and B0 lookup, useful skew on internal registers only, and
+combinational RTL changes that keep every register. The first two closed the clock (runs G1 and
+G2), so the floor plan, the clock tree and the RTL are those of release 1.1. The macros keep their
+50 ps clock lead, since giving it back costs about 30 ps of hold at FF on each of the 1,128 macro
+input pins. SLVT is held to 35% of cells as in the block, and the speed grade recovers leakage
+after its repair at global route on every path with more than 25 ps to spare.
+
+The floor plan check takes the speed grade's utilization bounds from its flow settings, since the
+outline is fixed: the synthesized netlist may fill up to 60% of the core and the placed design up
+to 70%.
+
 Clocks, test and power
 ----------------------
 

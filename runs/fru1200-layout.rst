@@ -83,8 +83,57 @@ G2 trial          +43.2        +8.9         14.4%      121.8 uW     3,284
 ================= ============ ============ ========== ============ ===========
 
 The figures are the flow's final report. G2 keeps the setup margin, costs 0.8 ps of hold at FF and
-saves 10% of the leakage. It is the speed grade's layout, rebuilt from the committed settings by
-``make final_1200``.
+saves 10% of the leakage. It is the speed grade's layout. ``make final_1200`` rebuilt it from the
+committed settings, from synthesis on, at the Makefile's 6 threads, and gave the same DEF as the
+trial, whose placement had run at 8 threads.
+
+Hand-off views (G2H)
+--------------------
+
+``make handoff_1200`` wrote G2's views, and their checks passed: every port has arcs to ``clk`` at
+SS, TT and FF, the LEF has the die's size and 799 signal pins where the layout has them, clock to
+output falls from SS to TT to FF, the LEF pins equal F4's (801 pins, supplies included) and the pin
+order equals 1.0's. The consumer test at 833 ps passed its 15 checks and failed, as it must, on a
+LEF with ``in0_valid`` moved. Its hold figures are in *FRU integration notes*, section "Speed grade
+at 1.2 GHz".
+
+Sign-off
+--------
+
+SO16 is the whole run of ``signoff/fru_1200.toml --record`` on G2, with the views above committed
+in ``handoff/fru_1200/``. It took 51 minutes, beside a CI run for part of that time::
+
+    PASS  rebuilt      9 of 9 items passed, 0 s
+    PASS  equiv        6 of 6 items passed, 390 s
+    PASS  slack        36 of 36 items passed, 909 s
+    PASS  ir           2 of 2 items passed, 1988 s
+    PASS  gatesim      24 of 24 items passed, 2939 s
+    PASS  clocks       10 of 10 items passed, 2989 s
+    PASS  mutants      2 of 2 items passed, 3059 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS fru_1200: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Slack in ps, with the worst path at SS and FF:
+
+===== ========= ========= ========= ======== ======== ========
+Mode  Setup SS  Setup TT  Setup FF  Hold SS  Hold TT  Hold FF
+===== ========= ========= ========= ======== ======== ========
+func  +53.0     +255.3    +330.1    +27.2    +15.7    +6.7
+shift +4,246.4  +4,697.2  +4,944.3  +27.2    +15.7    +6.7
+===== ========= ========= ========= ======== ======== ========
+
+* Setup at SS: event counter 2's ``delta[0]`` into ``wdata_in[30]`` of egress 0's low queue macro,
+  the counter readout, as in F4.
+* Hold at FF: bank 1's ``s1_entry[1]`` into file entry 1's ``word[99]``. G1 had kept +9.0 ps here,
+  so the leakage recovery took 2.3 ps of the hold margin.
+* Port-register skew 22.2 ps at SS (bar 41.65 ps), clock slew 55.7 ps at TT on a file entry's clock
+  pin (limit 60 ps).
+* IR drop 2.24% on VDD and 2.28% on VSS at 66.7 mW, with the macros at 5.7 and 2.3 mW.
+* Mutants 30 of 30 over all modules and 19 of 20 in control logic, with the same survivor as
+  release 1.1 (bit 27 of the configuration packet counter). Lines and branches 100% covered.
+* The project's own equivalence check proved G2's placed netlist equal to the patched RTL in
+  22 s (``EQUIVALENT (exit 0)``), and CI now runs it.
 
 What was not run
 ----------------

@@ -41,6 +41,12 @@ SO11   Sign-off of EC4 (6 checks)      +35.7     0        +9.2    -            0
 SO12   Record of F4-E1 (whole run)     +35.7     0        +9.2    -            0      8,436        eco1.rst
 SO13   Release run of F4-E1, locked    +35.7     0        +9.2    -            0      8,436        eco1.rst
 SO14   ``make signoff`` of 1.1, clean  +35.7     0        +9.2    2 edges      0      8,436        eco1.rst
+B1     F4 timed at 833 ps              -80.4     -88,460  -       -            -      8,436        fru1200-budget.rst
+G1     Routed, GDS, at 833 ps          +40.6     0        +9.7    3 edges      0      -            fru1200-layout.rst
+SO15   Timing group of G1, stopped     +48.2     0        +9.0    -            -      -            fru1200-layout.rst
+G2     G1 with leakage recovery        +43.2     0        +8.9    3 edges      0      8,565        fru1200-layout.rst
+G2H    Views of G2, consumer at 833    -         -        -       -            -      -            fru1200-layout.rst
+SO16   Record of G2 (whole run)        +53.0     0        +6.7    -            0      8,565        fru1200-layout.rst
 ====== =============================== ========= ======== ======= ============ ====== ============ ==========================
 
 R8, SO1, F1, SO2, SO3, F2, SO4, HM1, F3, SO5, X3, F4, SO6, SO7 and SO8 give sign-off's slack on the
@@ -64,6 +70,16 @@ F4-E1 in the working tree, with the locked limits compared (``SIGNOFF PASS``, 31
 record 17 of 17). SO14 is ``make signoff ECO_SIGNOFF_ARGS=--release`` from a clean clone of the
 release commit b76afe1 with an empty HOME: the same DEFs of F4 and F4-E1 as the working tree, F4
 signed off with 29 checks passed and F4-E1 as a release with 31.
+
+B1 to SO16 belong to the speed grade at 833 ps (``signoff/fru_1200.toml``). B1 is F4's routed
+database timed at 833 ps by endpoint class with the flow's extraction (``make budget_1200``), the
+budget that the speed grade was laid out against. G1 and G2 give the flow's final report on the
+extracted layout; G1 was rebuilt as G2 and its area was not kept. In both, 3 gcell edges are over
+by one track after the repair that follows global routing, as in F4, and detailed routing clears
+them. SO15 is sign-off's timing group on G1, stopped after its slack, electrical, parasitics and
+corners checks had passed. G2 is the speed grade's layout of release 1.2, G2H its hand-off views
+with their checks and the consumer test at 833 ps, and SO16 the whole run of G2 that wrote its rows
+into ``runs/signoff.csv`` (``SIGNOFF PASS``, 29 checks passed).
 
 T1 is ``make throughput`` with the workload run of the bench: 1,314 partials per 1,000 cycles at 8
 file entries, 1,346 at 16 (the sign-off bench) and 1,373 at 24, against at least 1,200. T1 ran in
