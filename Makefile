@@ -40,7 +40,7 @@ FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 SIGNOFF = signoff run signoff/fru.toml -j 4
 SIGNOFF_ARGS ?=
 
-.PHONY: picture_1200 vt_mix_1200 leakage_1200 budget_1200 sim_1200 synth_1200 place_1200 final_1200 signoff_1200 handoff_1200 update_handoff_1200 eco_src eco_sim eco_synth eco_layout eco_signoff eco_paths eco_cases all sim model synth floorplan place equiv early throughput ci signoff final handoff update_handoff scan picture vt_mix drop_map clean FORCE
+.PHONY: drop_map_1200 picture_1200 vt_mix_1200 leakage_1200 budget_1200 sim_1200 synth_1200 place_1200 final_1200 signoff_1200 handoff_1200 update_handoff_1200 eco_src eco_sim eco_synth eco_layout eco_signoff eco_paths eco_cases all sim model synth floorplan place equiv early throughput ci signoff final handoff update_handoff scan picture vt_mix drop_map clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -638,6 +638,10 @@ picture: $(ECO_FINAL)/fru.def scripts/layout_picture.tcl scripts/unit_map.py
 	  openroad -no_splash -exit scripts/layout_picture.tcl > build/picture.log 2>&1 \
 	  || { tail -20 build/picture.log; exit 1; }
 	python3 scripts/unit_map.py $(ECO_FINAL)/fru.def doc/fru_units.png
+
+# The speed grade's drop map, from the per-pin voltages of its last whole sign-off run.
+drop_map_1200: build/signoff/fru_1200/ir/VDD.voltage.csv scripts/drop_map.py
+	python3 scripts/drop_map.py $< power doc/fru_1200_ir_drop_vdd.png
 
 # doc/fru_1200_units.png, the speed grade's placement coloured by unit.
 picture_1200: $(G_FINAL)/fru.def scripts/unit_map.py

@@ -9,7 +9,10 @@ out again for 833 ps (1.2 GHz), as a drop-in for any of the six sites. The outli
 layers, macro placement and supply pin shapes are 1.0's, the LEF's pins and the pin order equal
 1.0's, and the cell is still named ``fru``. The layout is G2. The whole sign-off run SO16 of
 ``signoff/fru_1200.toml`` ended in ``SIGNOFF PASS`` with 29 checks passed and wrote the
-configuration's rows into the record. The budget, the layouts and the sign-off runs are recorded in
+configuration's rows into the record. The release run SO17 (``signoff run signoff/fru_1200.toml
+--release`` on the release commit's working tree, with the locked limits compared) then ended in
+``SIGNOFF PASS`` with 30 checks passed: lock 3 of 3, rebuilt 9 of 9 and record 17 of 17. The
+release commit is 539cf1f. The budget, the layouts and the sign-off runs are recorded in
 *Speed grade budget: F4 timed at 833 ps* and *Speed grade layouts G1 and G2* in ``runs/``.
 
 What is new:

@@ -132,6 +132,14 @@ shift +4,246.4  +4,697.2  +4,944.3  +27.2    +15.7    +6.7
 * IR drop 2.24% on VDD and 2.28% on VSS at 66.7 mW, with the macros at 5.7 and 2.3 mW.
 * Mutants 30 of 30 over all modules and 19 of 20 in control logic, with the same survivor as
   release 1.1 (bit 27 of the configuration packet counter). Lines and branches 100% covered.
+* SO17, the release run on the release commit's working tree, repeated every figure (record 17 of
+  17) with the lock and the views compared, in 56 minutes beside the clean-clone run below::
+
+      PASS  lock         3 of 3 items passed, 0 s
+      PASS  rebuilt      9 of 9 items passed, 0 s
+      PASS  record       17 of 17 items passed, 0 s
+      SIGNOFF PASS fru_1200: 30 passed; not applicable: frozen, antenna, levels, faults
+
 * The project's own equivalence check proved G2's placed netlist equal to the patched RTL in
   22 s (``EQUIVALENT (exit 0)``), and CI now runs it.
 

@@ -47,6 +47,7 @@ SO15   Timing group of G1, stopped     +48.2     0        +9.0    -            -
 G2     G1 with leakage recovery        +43.2     0        +8.9    3 edges      0      8,565        fru1200-layout.rst
 G2H    Views of G2, consumer at 833    -         -        -       -            -      -            fru1200-layout.rst
 SO16   Record of G2 (whole run)        +53.0     0        +6.7    -            0      8,565        fru1200-layout.rst
+SO17   Release run of G2, locked       +53.0     0        +6.7    -            0      8,565        fru1200-layout.rst
 ====== =============================== ========= ======== ======= ============ ====== ============ ==========================
 
 R8, SO1, F1, SO2, SO3, F2, SO4, HM1, F3, SO5, X3, F4, SO6, SO7 and SO8 give sign-off's slack on the
@@ -79,7 +80,9 @@ by one track after the repair that follows global routing, as in F4, and detaile
 them. SO15 is sign-off's timing group on G1, stopped after its slack, electrical, parasitics and
 corners checks had passed. G2 is the speed grade's layout of release 1.2, G2H its hand-off views
 with their checks and the consumer test at 833 ps, and SO16 the whole run of G2 that wrote its rows
-into ``runs/signoff.csv`` (``SIGNOFF PASS``, 29 checks passed).
+into ``runs/signoff.csv`` (``SIGNOFF PASS``, 29 checks passed). SO17 is the release run of G2 on
+the working tree of the release commit 539cf1f, with the locked limits compared (``SIGNOFF PASS``,
+30 checks passed, record 17 of 17).
 
 T1 is ``make throughput`` with the workload run of the bench: 1,314 partials per 1,000 cycles at 8
 file entries, 1,346 at 16 (the sign-off bench) and 1,373 at 24, against at least 1,200. T1 ran in
