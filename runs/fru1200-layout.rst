@@ -22,8 +22,9 @@ High effort                     39,059     3,658      68           -43.4 ps     
 Default effort, SLVT priced up  39,710     554        59           -35.4 ps     met, 2 ps
 =============================== ========== ========== ============ ============ ==========
 
-"Worst, ideal" is synthesis's own report with ideal clocks and wires by fan-out, and "Estimate" its
-estimate of the layout. High effort gave the fewest cells and the best estimate, so it was kept. The
+Cells are synthesis's own count, the eight macros included. "Worst, ideal" is synthesis's own
+report with ideal clocks and wires by fan-out, and "Estimate" its estimate of the layout. High
+effort gave the fewest cells and the best estimate, so it was kept. The
 SLVT flops that synthesis took are bank pipeline registers (58 of 68, the launching end of the
 accumulate loop), crossbar queue registers and a few others.
 
