@@ -223,8 +223,8 @@ command's notes.
      - The speed grade has its own SDC of each mode, its own synthesis script and flow settings
        (``fru_1200/config.mk``, which includes the block's and overrides what differs). No file
        that F4 reads changes.
-     - clean-clone ``make signoff`` of all three configurations: F4's DEF as in 1.1, ``fru_eco1``
-       rebuilt 9 of 9, ``fru_1200``'s sdc and power checks at 0.833 ns
+     - clean-clone ``make signoff`` of all three configurations (run SO18): F4's DEF as in 1.1,
+       ``fru_eco1`` rebuilt 9 of 9, ``fru_1200``'s sdc and power checks at 0.833 ns
    * - SG-2 Crossbar budget from an estimate
      - The crossbar was budgeted at 550 ps, but the port-region runs measured it at -112 ps after
        global route at 943 ps, so at 833 ps it is about -100 ps after the same sizing.

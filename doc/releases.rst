@@ -12,7 +12,10 @@ layers, macro placement and supply pin shapes are 1.0's, the LEF's pins and the 
 configuration's rows into the record. The release run SO17 (``signoff run signoff/fru_1200.toml
 --release`` on the release commit's working tree, with the locked limits compared) then ended in
 ``SIGNOFF PASS`` with 30 checks passed: lock 3 of 3, rebuilt 9 of 9 and record 17 of 17. The
-release commit is 539cf1f. The budget, the layouts and the sign-off runs are recorded in
+release commit is 539cf1f. ``make signoff ECO_SIGNOFF_ARGS=--release SIGNOFF_1200_ARGS=--release``
+from a clean clone of it with an empty HOME (run SO18) rebuilt F4, F4-E1 and G2 with the same DEFs
+and views and ended in ``SIGNOFF PASS`` for all three configurations, the two releases with their
+lock, rebuilt views and record compared. The budget, the layouts and the sign-off runs are recorded in
 *Speed grade budget: F4 timed at 833 ps* and *Speed grade layouts G1 and G2* in ``runs/``.
 
 What is new:
@@ -146,5 +149,6 @@ cleared. A rebuilt netlist, SPEF or GDS can be compared with ``handoff/SHA256SUM
 What stays open
 ---------------
 
-Nothing is open in ``signoff/pending`` or ``tb/pending``. The known weaknesses are listed in the
+Nothing is open: ``signoff/pending`` does not exist, and ``tb/pending`` holds only the locked row
+``*``, which names no check. The known weaknesses are listed in the
 README, section "Open items and known weaknesses".

@@ -134,12 +134,32 @@ shift +4,246.4  +4,697.2  +4,944.3  +27.2    +15.7    +6.7
 * Mutants 30 of 30 over all modules and 19 of 20 in control logic, with the same survivor as
   release 1.1 (bit 27 of the configuration packet counter). Lines and branches 100% covered.
 * SO17, the release run on the release commit's working tree, repeated every figure (record 17 of
-  17) with the lock and the views compared, in 56 minutes beside the clean-clone run below::
+  17) with the lock and the views compared, in 56 minutes. A first clean-clone run beside it was
+  cut off by a shutdown of the machine during the speed grade's part, and its log was lost with the
+  machine; SO18 below replaces it::
 
       PASS  lock         3 of 3 items passed, 0 s
       PASS  rebuilt      9 of 9 items passed, 0 s
       PASS  record       17 of 17 items passed, 0 s
       SIGNOFF PASS fru_1200: 30 passed; not applicable: frozen, antenna, levels, faults
+
+* SO18 cloned the release commit 539cf1f into an empty folder and ran ``make signoff
+  ECO_SIGNOFF_ARGS=--release SIGNOFF_1200_ARGS=--release`` there with an empty HOME, in 2 hours
+  13 minutes. A second ``make final_1200`` in the same clone, started beside it, built G2 in
+  5 minutes while F4 was built and signed off, so ``signoff_1200`` found it built. F4, F4-E1 and G2
+  came out with the same DEFs as the working tree (SHA-256 900ba8b4..., 79e414cf... and
+  1d2067f7...), and the rebuilt netlists, SPEF and GDS of releases 1.1 and 1.2 equal
+  ``handoff/SHA256SUMS`` and ``handoff/fru_1200/SHA256SUMS``. The speed grade's utilization cases
+  (13 of 13), its scan shift through all eight chains, its bench runs, its views check, the consumer
+  test (the same figures as G2H) and the pin check passed on the way. The verdicts::
+
+      SIGNOFF PASS fru: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+      SIGNOFF PASS fru_eco1: 31 passed; not applicable: antenna, levels, faults
+      SIGNOFF PASS fru_1200: 30 passed; not applicable: frozen, antenna, levels, faults
+
+  The speed grade's figures equal SO16's (setup +53.0 ps at SS, hold +6.7 ps at FF, 66.7 mW), with
+  lock 3 of 3, rebuilt 9 of 9 and record 17 of 17; F4 kept +35.9 and +9.3 ps and F4-E1 +35.7 and
+  +9.2 ps, as in SO8 and SO14.
 
 * The project's own equivalence check proved G2's placed netlist equal to the patched RTL in
   22 s (``EQUIVALENT (exit 0)``), and CI now runs it.

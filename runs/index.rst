@@ -48,6 +48,7 @@ G2     G1 with leakage recovery        +43.2     0        +8.9    3 edges      0
 G2H    Views of G2, consumer at 833    -         -        -       -            -      -            fru1200-layout.rst
 SO16   Record of G2 (whole run)        +53.0     0        +6.7    -            0      8,565        fru1200-layout.rst
 SO17   Release run of G2, locked       +53.0     0        +6.7    -            0      8,565        fru1200-layout.rst
+SO18   ``make signoff`` of 1.2, clean  +53.0     0        +6.7    3 edges      0      8,565        fru1200-layout.rst
 ====== =============================== ========= ======== ======= ============ ====== ============ ==========================
 
 R8, SO1, F1, SO2, SO3, F2, SO4, HM1, F3, SO5, X3, F4, SO6, SO7 and SO8 give sign-off's slack on the
@@ -72,7 +73,7 @@ record 17 of 17). SO14 is ``make signoff ECO_SIGNOFF_ARGS=--release`` from a cle
 release commit b76afe1 with an empty HOME: the same DEFs of F4 and F4-E1 as the working tree, F4
 signed off with 29 checks passed and F4-E1 as a release with 31.
 
-B1 to SO16 belong to the speed grade at 833 ps (``signoff/fru_1200.toml``). B1 is F4's routed
+B1 to SO18 belong to the speed grade at 833 ps (``signoff/fru_1200.toml``). B1 is F4's routed
 database timed at 833 ps by endpoint class with the flow's extraction (``make budget_1200``), the
 budget that the speed grade was laid out against. G1 and G2 give the flow's final report on the
 extracted layout; G1 was rebuilt as G2 and its area was not kept. In both, 3 gcell edges are over
@@ -82,7 +83,10 @@ corners checks had passed. G2 is the speed grade's layout of release 1.2, G2H it
 with their checks and the consumer test at 833 ps, and SO16 the whole run of G2 that wrote its rows
 into ``runs/signoff.csv`` (``SIGNOFF PASS``, 29 checks passed). SO17 is the release run of G2 on
 the working tree of the release commit 539cf1f, with the locked limits compared (``SIGNOFF PASS``,
-30 checks passed, record 17 of 17).
+30 checks passed, record 17 of 17). SO18 is ``make signoff ECO_SIGNOFF_ARGS=--release
+SIGNOFF_1200_ARGS=--release`` from a clean clone of 539cf1f with an empty HOME: the same DEFs of F4,
+F4-E1 and G2 as the working tree, F4 signed off with 29 checks passed, F4-E1 as a release with 31
+and G2 as a release with 30.
 
 T1 is ``make throughput`` with the workload run of the bench: 1,314 partials per 1,000 cycles at 8
 file entries, 1,346 at 16 (the sign-off bench) and 1,373 at 24, against at least 1,200. T1 ran in
