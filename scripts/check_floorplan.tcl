@@ -44,6 +44,27 @@ proc share_bounds {name form own} {
   return [list {*}$values $name]
 }
 
+# Bounds of the core's aspect, width over height, from the flow setting FLOORPLAN_ASPECT (MIN MAX),
+# or the block's own bounds when it is not given. A value that cannot be read stops the check.
+proc aspect_bounds {own} {
+  if {![info exists ::env(FLOORPLAN_ASPECT)]} {
+    return [list {*}$own "the block's own bounds"]
+  }
+  set values [regexp -all -inline {\S+} $::env(FLOORPLAN_ASPECT)]
+  if {[llength $values] != 2} {
+    error "FLOORPLAN_ASPECT is '$::env(FLOORPLAN_ASPECT)', MIN MAX expected"
+  }
+  foreach value $values {
+    if {![regexp {^(0|[1-9][0-9]*)(\.[0-9]+)?$} $value] || $value == 0} {
+      error "FLOORPLAN_ASPECT is '$::env(FLOORPLAN_ASPECT)', not ratios above 0"
+    }
+  }
+  if {[lindex $values 0] > [lindex $values 1]} {
+    error "FLOORPLAN_ASPECT is '$::env(FLOORPLAN_ASPECT)', its minimum above its maximum"
+  }
+  return [list {*}$values FLOORPLAN_ASPECT]
+}
+
 proc um {value} {
   return [format %.3f [expr {double($value) / $::dbu}]]
 }
@@ -272,10 +293,18 @@ check outline {
   set core_given [lmap value [setting CORE_AREA] {expr {round($value * $dbu)}}]
   set die_found [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
   set core_found [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+  list [expr {$die_found eq $die_given && $core_found eq $core_given}] \
+    [format "die %s x %s um, core %s x %s um at (%s, %s), die and core as in the flow settings: %s" \
+      [um [$die dx]] [um [$die dy]] [um [$core dx]] [um [$core dy]] [um [$core xMin]] [um [$core yMin]] \
+      [expr {$die_found eq $die_given && $core_found eq $core_given ? "yes" : "no"}]]
+}
+
+# A derivative outline gives its own bounds as FLOORPLAN_ASPECT (min and max). The block gives none.
+check aspect {
+  lassign [aspect_bounds {2.0 2.4}] low high source
   set aspect [expr {double([$core dx]) / [$core dy]}]
-  list [expr {$die_found eq $die_given && $core_found eq $core_given && $aspect >= 2.0 && $aspect <= 2.4}] \
-    [format "core %s x %s um, %.2f:1 (about 2.2:1 wanted), die and core as in the flow settings: %s" \
-      [um [$core dx]] [um [$core dy]] $aspect [expr {$die_found eq $die_given && $core_found eq $core_given ? "yes" : "no"}]]
+  list [expr {$aspect >= $low && $aspect <= $high}] \
+    [format "core %s x %s um, %.3f:1 (%s to %s by %s)" [um [$core dx]] [um [$core dy]] $aspect $low $high $source]
 }
 
 # UTILIZATION

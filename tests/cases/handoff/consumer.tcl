@@ -25,10 +25,29 @@ read_verilog $here/router_edge.v
 link_design router_edge
 
 # ROUTER VIEW OF THE SOUTH EDGE
-# Figures from the integration notes, in um from the block's west edge.
+# Figures from the integration notes, in um from the block's west edge: 1.0's uniform pitch, or
+# an outline's edge table (lines 'name layer x_dbu x_um', 1000 database units a micron) when
+# EDGE_TABLE names one, whose positions are exact.
 set first_x 8.556
 set pitch 0.288
 set tolerance 0.05
+
+set table [dict create]
+set edge_table [expr {[info exists ::env(EDGE_TABLE)] ? $::env(EDGE_TABLE) : ""}]
+if {$edge_table ne ""} {
+  set tolerance 0.0005
+  set file [open $edge_table]
+  while {[gets $file line] >= 0} {
+    if {[string match "#*" $line] || [string trim $line] eq ""} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+(M\d+)\s+(\d+)\s+\S+$} $line -> name layer x_dbu] || [dict exists $table $name]} {
+      error "cannot read edge table line '$line' of $edge_table"
+    }
+    dict set table $name [list $layer [expr {$x_dbu / 1000.0}]]
+  }
+  close $file
+}
 
 set expected [dict create]
 set index 0
@@ -38,10 +57,19 @@ while {[gets $file line] >= 0} {
     continue
   }
   lassign $line name layer
-  dict set expected $name [list $layer [expr {$first_x + $index * $pitch}]]
+  if {$edge_table eq ""} {
+    dict set expected $name [list $layer [expr {$first_x + $index * $pitch}]]
+  } elseif {[dict exists $table $name] && [lindex [dict get $table $name] 0] eq $layer} {
+    dict set expected $name [dict get $table $name]
+  } else {
+    error "$name $layer of $::env(PIN_ORDER) is not in $edge_table on $layer"
+  }
   incr index
 }
 close $file
+if {$edge_table ne "" && [dict size $table] != [dict size $expected]} {
+  error "[dict size $table] pins in $edge_table, [dict size $expected] in $::env(PIN_ORDER)"
+}
 
 # FLOORPLAN
 set block_x 10.0
@@ -98,6 +126,9 @@ if {[dict size $expected] == 0} {
   result pins_south 0 "no pins in $::env(PIN_ORDER)"
 } elseif {[llength $misplaced] > 0} {
   result pins_south 0 "[llength $misplaced] of [dict size $expected] pins misplaced: [join [lrange $misplaced 0 4] {; }]"
+} elseif {$edge_table ne ""} {
+  result pins_south 1 [format "%d pins on the south edge within %.4f um of %s" \
+    [dict size $expected] $tolerance $edge_table]
 } else {
   result pins_south 1 [format "%d pins on the south edge within %.3f um of %.3f + index * %.3f" \
     [dict size $expected] $tolerance $first_x $pitch]

@@ -1,9 +1,12 @@
 #!/usr/bin/env python3
+import re
 import sys
 from decimal import Decimal, InvalidOperation
 
 BLOCK_KEYWORDS = ("MACRO", "PIN", "PORT", "OBS", "END", "UNITS")
 PIN_ATTRIBUTES = ("DIRECTION", "USE", "SHAPE")
+NORTH_PINS = re.compile(r"(clk|rst_n|scan_en|scan_in\[\d+\]|scan_out\[\d+\])")
+DBU = 1000
 
 
 class ParseError(Exception):
@@ -47,8 +50,10 @@ def coordinate(path, number, word):
         raise ParseError(f"{path}:{number}: '{word}' is not a number")
 
 
+# The macro's name and pins, and its SIZE statement's words.
 def read_lef(path):
     macros = {}
+    sizes = {}
     macro = pins = pin = port = layer = None
     skip_until = None
     library_ended = False
@@ -100,6 +105,8 @@ def read_lef(path):
                 pins[words[1]] = pin
             elif words == ["END", macro]:
                 pins = None
+            elif head == "SIZE":
+                sizes[macro] = (number, words)
             elif head not in ("CLASS", "FOREIGN", "ORIGIN", "SIZE", "SYMMETRY", "SITE", "PROPERTY"):
                 raise ParseError(f"{where}: not read in MACRO {macro}: {' '.join(words)}")
 
@@ -119,7 +126,7 @@ def read_lef(path):
     macro, pins = macros.popitem()
     if not pins:
         raise ParseError(f"{path}: macro {macro} has no pins")
-    return macro, pins
+    return macro, pins, sizes.get(macro)
 
 
 # COMPARISON
@@ -138,8 +145,8 @@ def pin_difference(name, pin_a, pin_b, path_a, path_b):
 
 
 def compare_lef(path_a, path_b):
-    macro_a, pins_a = read_lef(path_a)
-    macro_b, pins_b = read_lef(path_b)
+    macro_a, pins_a, _ = read_lef(path_a)
+    macro_b, pins_b, _ = read_lef(path_b)
     if macro_a != macro_b:
         return [f"macro {macro_a} in {path_a}, {macro_b} in {path_b}"], len(pins_a)
 
@@ -185,7 +192,94 @@ def compare_pin_order(path_a, path_b):
     return differences, len(entries_a)
 
 
-def check(name, compare, path_a, path_b):
+# EDGE TABLE
+# Lines 'name layer x_dbu x_um', west to east, in database units of 1000 a micron.
+def read_edge_table(path):
+    table = {}
+    for number, line in numbered_lines(path):
+        text = line.strip()
+        if not text or text.startswith("#"):
+            continue
+        found = re.fullmatch(r"(\S+)\s+(M\d+)\s+(\d+)\s+(\d+\.\d{3})", text)
+        if not found or Decimal(found.group(3)) != Decimal(found.group(4)) * DBU:
+            raise ParseError(f"{path}:{number}: expected a pin, its layer and its x in database units and in um: "
+                             f"{text}")
+        name, layer, x = found.group(1), found.group(2), int(found.group(3))
+        if name in table:
+            raise ParseError(f"{path}:{number}: {name} again, first at line {table[name][0]}")
+        table[name] = (number, layer, x)
+    if not table:
+        raise ParseError(f"{path}: no pins")
+    return table
+
+
+def die_size(path, size):
+    if size is None:
+        raise ParseError(f"{path}: the macro has no SIZE")
+    number, words = size
+    if len(words) != 4 or words[2] != "BY":
+        raise ParseError(f"{path}:{number}: expected SIZE WIDTH BY HEIGHT: {' '.join(words)}")
+    return coordinate(path, number, words[1]), coordinate(path, number, words[3])
+
+
+def places(pin):
+    return ", ".join(f"{layer} at ({(x1 + x2) / 2}, {y1})" for port in pin["ports"] for layer, x1, y1, x2, y2 in port)
+
+
+# Every pin of the table on the LEF's south edge, each of its shapes on the table's layer with its
+# centre within half a database unit of the table's x, no other pin on the south edge, the clock,
+# reset and scan pins on the north edge within the die's width, and no signal pin on neither list.
+def compare_edge(path_lef, path_table):
+    table = read_edge_table(path_table)
+    _, pins, size = read_lef(path_lef)
+    width, height = die_size(path_lef, size)
+    differences = []
+    for name, (number, layer, x) in table.items():
+        if name not in pins:
+            differences.append(f"{name} ({path_table}:{number}) is not in {path_lef}")
+            continue
+        pin = pins[name]
+        shapes = [shape for port in pin["ports"] for shape in port]
+        if any(shape[0] != layer or shape[2] != 0 or abs((shape[1] + shape[3]) * DBU / 2 - x) > Decimal("0.5")
+               for shape in shapes):
+            differences.append(f"{name} is {places(pin)} ({path_lef}:{pin['line']}), "
+                               f"expected {layer} at ({Decimal(x) / DBU}, 0) ({path_table}:{number})")
+    north = 0
+    for name, pin in pins.items():
+        if name in table:
+            continue
+        shapes = [shape for port in pin["ports"] for shape in port]
+        if any(shape[2] == 0 for shape in shapes):
+            differences.append(f"{name} ({path_lef}:{pin['line']}) is on the south edge, but not in {path_table}")
+        elif NORTH_PINS.fullmatch(name):
+            north += 1
+            if any(shape[4] != height or shape[1] < 0 or shape[3] > width for shape in shapes):
+                differences.append(f"{name} is {places(pin)} ({path_lef}:{pin['line']}), "
+                                   f"not on the north edge of the die, {width} x {height} um")
+        elif pin.get("USE") not in ("POWER", "GROUND"):
+            differences.append(f"{name} ({path_lef}:{pin['line']}) is neither in {path_table} nor a north pin")
+    if north == 0:
+        differences.append(f"no clock, reset or scan pin in {path_lef}")
+    return differences, (f"{len(table)} south pins on their layers and x and no other, "
+                         f"{north} north pins on the north edge")
+
+
+def compare_bytes(path_a, path_b):
+    with open(path_a, "rb") as file:
+        bytes_a = file.read()
+    with open(path_b, "rb") as file:
+        bytes_b = file.read()
+    if bytes_a == bytes_b:
+        return [], len(read_pin_order(path_a))
+    lines_a = bytes_a.splitlines(keepends=True)
+    lines_b = bytes_b.splitlines(keepends=True)
+    for number, (a, b) in enumerate(zip(lines_a, lines_b), 1):
+        if a != b:
+            return [f"line {number} is {a!r} in {path_a} and {b!r} in {path_b}"], 0
+    return [f"{len(lines_a)} lines in {path_a}, {len(lines_b)} in {path_b}"], 0
+
+
+def check(name, compare, path_a, path_b, agreement="{count} pins equal in {a} and {b}"):
     try:
         differences, count = compare(path_a, path_b)
     except (OSError, ParseError) as error:
@@ -195,13 +289,23 @@ def check(name, compare, path_a, path_b):
         count = f"{len(differences)} differences" if len(differences) > 1 else "1 difference"
         print(f"FAIL {name}: {count}, first: {differences[0]}")
         return False
-    print(f"PASS {name}: {count} pins equal in {path_a} and {path_b}")
+    print(f"PASS {name}: " + agreement.format(count=count, a=path_a, b=path_b))
     return True
 
 
+USAGE = """usage: pins_equal.py LEF_A LEF_B PIN_ORDER_A PIN_ORDER_B
+       pins_equal.py --table EDGE_TABLE LEF PIN_ORDER PIN_ORDER_B"""
+
+
 def main(arguments):
+    if len(arguments) == 5 and arguments[0] == "--table":
+        table, lef, order_a, order_b = arguments[1:]
+        lef_placed = check("lef_edge", compare_edge, lef, table, "{count} in {a} as in {b}")
+        order_equal = check("pin_order", compare_bytes, order_a, order_b,
+                            "{count} pins, {a} and {b} equal byte for byte")
+        return 0 if lef_placed and order_equal else 1
     if len(arguments) != 4:
-        print("usage: pins_equal.py LEF_A LEF_B PIN_ORDER_A PIN_ORDER_B", file=sys.stderr)
+        print(USAGE, file=sys.stderr)
         return 2
     lef_a, lef_b, order_a, order_b = arguments
     lef_equal = check("lef_pins", compare_lef, lef_a, lef_b)

@@ -1,9 +1,10 @@
 #!/bin/bash
-# usage: run.sh LEF SS_LIB FF_LIB PIN_ORDER OUTDIR [PERIOD_PS]
+# usage: run.sh LEF SS_LIB FF_LIB PIN_ORDER OUTDIR [PERIOD_PS [EDGE_TABLE]]
 # The views must pass the consumer test, and a LEF with one pin moved must fail it on the pin check.
+# The router's edge stands at 1.0's positions, or at an edge table's when one is given.
 set -u
-if [ $# -lt 5 ] || [ $# -gt 6 ]; then
-  echo "usage: $0 LEF SS_LIB FF_LIB PIN_ORDER OUTDIR [PERIOD_PS]" >&2
+if [ $# -lt 5 ] || [ $# -gt 7 ]; then
+  echo "usage: $0 LEF SS_LIB FF_LIB PIN_ORDER OUTDIR [PERIOD_PS [EDGE_TABLE]]" >&2
   exit 2
 fi
 period=${6:-943}
@@ -18,12 +19,16 @@ lef=$(realpath "$1")
 ss_lib=$(realpath "$2")
 ff_lib=$(realpath "$3")
 pin_order=$(realpath "$4")
+edge_table=
+if [ -n "${7:-}" ]; then
+  edge_table=$(realpath "$7")
+fi
 mkdir -p "$5"
 out=$(cd "$5" && pwd)
 
 consumer() {
   BLOCK_LEF="$1" BLOCK_LIB_SS="$ss_lib" BLOCK_LIB_FF="$ff_lib" PIN_ORDER="$pin_order" CLOCK_PERIOD_PS="$period" \
-    "$OPENROAD_EXE" -no_init -exit -threads 2 "$here/consumer.tcl"
+    EDGE_TABLE="$edge_table" "$OPENROAD_EXE" -no_init -exit -threads 2 "$here/consumer.tcl"
 }
 
 passed=0
@@ -39,7 +44,7 @@ fi
 grep '^hold ' "$out/views.log"
 
 # MOVED PIN
-# in0_valid goes ten pitches east, onto the place of in0_flit[9].
+# in0_valid goes 2.88 um east: ten of 1.0's pitches, onto the place of in0_flit[9] there.
 moved=$out/moved_pin.lef
 awk '
   $1 == "PIN" && $2 == "in0_valid" { inside = 1 }
