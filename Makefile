@@ -40,7 +40,7 @@ FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 SIGNOFF = signoff run signoff/fru.toml -j 4
 SIGNOFF_ARGS ?=
 
-.PHONY: drop_map_1200 picture_1200 vt_mix_1200 leakage_1200 budget_1200 sim_1200 synth_1200 place_1200 final_1200 signoff_1200 handoff_1200 update_handoff_1200 eco_src eco_sim eco_synth eco_layout eco_signoff eco_paths eco_cases all sim model synth floorplan place equiv early throughput ci signoff final handoff update_handoff scan picture vt_mix drop_map clean FORCE
+.PHONY: south_edge floorplan_compact place_compact grt_compact final_compact signoff_compact handoff_compact update_handoff_compact picture_compact vt_mix_compact drop_map_1200 picture_1200 vt_mix_1200 leakage_1200 budget_1200 sim_1200 synth_1200 place_1200 final_1200 signoff_1200 handoff_1200 update_handoff_1200 eco_src eco_sim eco_synth eco_layout eco_signoff eco_paths eco_cases all sim model synth floorplan place equiv early throughput ci signoff final handoff update_handoff scan picture vt_mix drop_map clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -394,6 +394,120 @@ $(G_FINAL)/fru.def $(G_FINAL)/fru.gds &: $(G_RESULTS)/6_final.odb
 
 final_1200: $(G_FINAL)/fru.def $(G_FINAL)/fru.gds
 
+# COMPACT DERIVATIVE
+# Release 1.1's function laid out again at 943 ps in the narrower site (205.2 x 112.32 um), with
+# the same pins in the same order along a shorter south edge. It takes ECO 1's netlist of the
+# patched sources, and its own floorplan settings and scripts (fru_compact/config.mk, which
+# includes the block's), in a build folder of its own.
+C_BUILD := build/fru_compact
+C_DESIGN := fru_compact/design.json
+C_FLOW_FILES := $(sort $(wildcard fru_compact/*.mk fru_compact/*.tcl fru_compact/*.txt))
+C_FLOW_WORK := $(C_BUILD)/flow
+C_RESULTS := $(C_FLOW_WORK)/results/asap7/fru/base
+C_PLACED_DEF := $(C_RESULTS)/3_place.odb.def
+C_PLACED_NETLIST := $(C_RESULTS)/3_place.odb.v
+C_FINAL := $(C_BUILD)/final
+C_EDGE := fru_compact/south_edge.txt
+FLOW_COMPACT = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=fru_compact/config.mk DESIGN_NICKNAME=fru FLOW_VARIANT=base WORK_HOME=$(C_FLOW_WORK) \
+  NUM_CORES=$(FLOW_CORES) OPENROAD_EXE=$(OPENROAD_EXE) SYNTH_NETLIST_FILES=$(ECO_SYNTH_DIR)/fru.v \
+  DONT_USE_CELLS='$(DONT_USE)' \
+  -o $(C_RESULTS)/1_2_yosys.v -o $(C_RESULTS)/1_2_yosys.sdc
+SIGNOFF_COMPACT = signoff run signoff/fru_compact.toml -j 4
+SIGNOFF_COMPACT_ARGS ?=
+
+# The edge table is generated from the pin order, and must be what its generator gives.
+$(C_BUILD)/south_edge.pass: $(C_EDGE) flow/fru.pin_order scripts/south_edge.py
+	mkdir -p $(@D)
+	python3 scripts/south_edge.py flow/fru.pin_order 102.6 0.25 > $(@D)/south_edge.txt
+	diff $(@D)/south_edge.txt $(C_EDGE)
+	touch $@
+
+south_edge: $(C_BUILD)/south_edge.pass
+
+# FLOOR PLAN AND PLACEMENT IN THE COMPACT SITE
+$(eval $(call content_stamp,$(C_BUILD)/flow.sha,$(ECO_SYNTH_DIR)/fru.v $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_SDC) $(FLOW_FILES) $(C_FLOW_FILES),$(PNR_VERSION) $(DONT_USE)))
+
+$(C_RESULTS)/2_floorplan.odb: $(C_BUILD)/flow.sha
+	rm -rf $(C_FLOW_WORK)
+	mkdir -p $(C_RESULTS)
+	cp $(ECO_SYNTH_DIR)/fru.v $(C_RESULTS)/1_2_yosys.v
+	cp $(FLOW_SDC) $(C_RESULTS)/1_2_yosys.sdc
+	$(FLOW_COMPACT) floorplan
+
+floorplan_compact: $(C_RESULTS)/2_floorplan.odb
+
+$(C_RESULTS)/3_place.odb: $(C_RESULTS)/2_floorplan.odb
+	$(FLOW_COMPACT) place
+
+$(C_PLACED_DEF) $(C_PLACED_NETLIST) &: $(C_RESULTS)/3_place.odb
+	$(FLOW_COMPACT) 3_place.odb.def 3_place.odb.v
+
+$(eval $(call content_stamp,$(C_BUILD)/place_checks.sha,$(C_PLACED_DEF) $(FUNC_SDC) $(SHIFT_SDC) .ci/flow_checks.tcl,))
+
+$(C_BUILD)/place.pass: $(C_BUILD)/place_checks.sha
+	for sdc in $(FUNC_SDC) $(SHIFT_SDC); do \
+	  PLACED_ODB=$(C_RESULTS)/3_place.odb MODE_SDC=$$sdc \
+	    $(PNR_RUN) -log $(C_BUILD)/flow_checks_$$(basename $$sdc .sdc).log .ci/flow_checks.tcl; \
+	done
+	touch $@
+
+place_compact: $(C_BUILD)/place.pass
+
+$(eval $(call content_stamp,$(C_BUILD)/equiv.sha,$(C_PLACED_NETLIST) $(ECO_RTL_FILES) tools/equiv.tcl tools/tools.mk,$(EQUIV_VERSION)))
+
+$(C_BUILD)/equiv.pass: $(C_BUILD)/equiv.sha
+	$(call prove_equal,$(C_BUILD)/equiv,$(C_PLACED_NETLIST),$(ECO_SYNTH_DIR)/stages,$(ECO_RTL_FILES))
+	touch $@
+
+$(eval $(call content_stamp,$(C_BUILD)/early.sha,$(C_PLACED_DEF) $(FUNC_SDC) $(SHIFT_SDC) $(C_DESIGN) signoff/fru_compact.toml signoff/fru_compact.limits.toml,))
+
+$(C_BUILD)/early.pass: $(C_BUILD)/early.sha $(ECO_SRC)/applied
+	$(SIGNOFF_COMPACT) --early $(C_PLACED_DEF) --out $(C_BUILD)/early
+	touch $@
+
+$(eval $(call content_stamp,$(C_BUILD)/floorplan_check.sha,$(C_PLACED_DEF) scripts/check_floorplan.tcl $(FLOW_FILES) $(C_FLOW_FILES),))
+
+$(C_BUILD)/floorplan_check.pass: $(C_BUILD)/floorplan_check.sha
+	SPARE_LIST=none $(FLOW_COMPACT) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+	touch $@
+
+$(eval $(call content_stamp,$(C_BUILD)/function.sha,$(ECO_PATCHES) $(C_DESIGN) $(RTL_FILES) $(BENCH_FILES) $(MODEL_FILES) signoff/fru_compact.toml signoff/fru_compact.limits.toml,))
+
+$(C_BUILD)/function.pass: $(C_BUILD)/function.sha $(ECO_SRC)/applied
+	$(SIGNOFF_COMPACT) --only lock,design,bench --out $(C_BUILD)/function
+	touch $@
+
+# Fill of each zone at placement and after global routing.
+$(C_BUILD)/zones.txt: $(C_PLACED_DEF) scripts/zone_fill.py
+	python3 scripts/zone_fill.py $(C_PLACED_DEF) "compact, placed" > $@
+	cat $@
+
+# GLOBAL ROUTE IN THE COMPACT SITE
+# A layout is judged here, before detailed routing: the fill of each zone, the congestion and the
+# worst paths by endpoint class (scripts/timing_classes.tcl), beside F4's at the same stage.
+$(C_RESULTS)/5_1_grt.odb: $(C_RESULTS)/3_place.odb
+	$(FLOW_COMPACT) grt
+
+$(C_BUILD)/judge/classes.txt: $(C_RESULTS)/5_1_grt.odb scripts/timing_classes.tcl
+	$(call timing_classes,$(FLOW_COMPACT),$(C_RESULTS)/5_1_grt.odb,global_routing,1,$(FUNC_SDC),$@)
+
+$(C_BUILD)/judge/f4_classes.txt: $(FLOW_RESULTS)/5_1_grt.odb scripts/timing_classes.tcl
+	$(call timing_classes,$(FLOW),$(FLOW_RESULTS)/5_1_grt.odb,global_routing,1,$(FUNC_SDC),$@)
+
+grt_compact: $(C_BUILD)/judge/classes.txt $(C_BUILD)/judge/f4_classes.txt $(C_BUILD)/zones.txt
+
+# ROUTED LAYOUT IN THE COMPACT SITE
+$(C_RESULTS)/6_final.odb: $(C_RESULTS)/3_place.odb
+	$(FLOW_COMPACT) finish
+
+$(C_FINAL)/fru.def $(C_FINAL)/fru.gds &: $(C_RESULTS)/6_final.odb
+	mkdir -p $(C_FINAL)
+	cp $(C_RESULTS)/6_final.def $(C_FINAL)/fru.def
+	cp $(C_RESULTS)/6_final.gds $(C_FINAL)/fru.gds
+
+final_compact: $(C_FINAL)/fru.def $(C_FINAL)/fru.gds
+
 # CONTINUOUS INTEGRATION
 $(eval $(call content_stamp,$(BUILD)/function.sha,design.json $(RTL_FILES) $(BENCH_FILES) $(MODEL_FILES) signoff/fru.toml signoff/fru.limits.toml,))
 
@@ -426,7 +540,9 @@ $(ECO_BUILD)/function.pass: $(ECO_BUILD)/function.sha $(ECO_SRC)/applied
 CI_STEPS := $(BUILD)/function.pass $(BUILD)/place.pass $(BUILD)/equiv.pass $(BUILD)/early.pass \
   $(BUILD)/floorplan_check.pass $(ECO_BUILD)/function.pass \
   $(G_BUILD)/function.pass $(G_BUILD)/place.pass $(G_BUILD)/equiv.pass $(G_BUILD)/early.pass \
-  $(G_BUILD)/floorplan_check.pass
+  $(G_BUILD)/floorplan_check.pass \
+  $(C_BUILD)/south_edge.pass $(C_BUILD)/function.pass $(C_BUILD)/place.pass $(C_BUILD)/equiv.pass \
+  $(C_BUILD)/early.pass $(C_BUILD)/floorplan_check.pass
 
 ci: tools-present $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
@@ -796,3 +912,133 @@ handoff_1200: $(G_HANDOFF_WORK)/check.txt $(G_HANDOFF_WORK)/consumer.txt $(G_HAN
 update_handoff_1200: $(G_HANDOFF_WORK)/check.txt
 	mkdir -p $(G_COMMITTED)
 	cp $(addprefix $(G_HANDOFF_DIR)/,$(COMMITTED_VIEWS)) $(G_COMMITTED)/
+
+# COMPACT DERIVATIVE: CHECKS, SIGN-OFF AND HAND-OFF
+# The project's own checks of the compact's routed layout, then its sign-off.
+$(C_BUILD)/final_floorplan.pass: $(C_RESULTS)/6_final.odb scripts/check_floorplan.tcl
+	CHECK_DESIGN=$(CURDIR)/$(C_RESULTS)/6_final.odb SPARE_LIST=$(CURDIR)/$(C_RESULTS)/spare_cells.txt \
+	  $(FLOW_COMPACT) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_final \
+	  > $(C_BUILD)/final_floorplan.log 2>&1 || { tail -30 $(C_BUILD)/final_floorplan.log; exit 1; }
+	touch $@
+
+# The compact's aspect and utilization bounds, each seen to fail just past it.
+$(C_BUILD)/cases.txt: $(C_RESULTS)/6_final.odb scripts/check_floorplan.tcl fru_compact/config.mk \
+  $(wildcard tests/cases/floorplan/*)
+	rm -rf $(C_BUILD)/cases
+	mkdir -p $(C_BUILD)/cases
+	OPENROAD_EXE=$(OPENROAD_EXE) tests/cases/floorplan/aspect_bounds.sh $(C_BUILD)/cases $(C_RESULTS)/6_final.odb \
+	  fru_compact/config.mk > $@.new 2>&1 || { cat $@.new; exit 1; }
+	OPENROAD_EXE=$(OPENROAD_EXE) tests/cases/floorplan/compact_util.sh $(C_BUILD)/cases \
+	  $(C_RESULTS)/6_final.odb $(C_RESULTS)/1_2_yosys.v >> $@.new 2>&1 || { cat $@.new; exit 1; }
+	cat $@.new
+	mv $@.new $@
+
+$(C_BUILD)/zones_final.txt: $(C_FINAL)/fru.def scripts/zone_fill.py
+	python3 scripts/zone_fill.py $(C_FINAL)/fru.def "compact, routed" > $@
+	cat $@
+
+signoff_compact: $(C_FINAL)/fru.def $(C_FINAL)/fru.gds $(C_BUILD)/final_floorplan.pass $(C_BUILD)/cases.txt
+	$(MAKE) --no-print-directory eco_synth
+	$(MAKE) --no-print-directory scan SCAN_NETLIST=$(C_RESULTS)/6_final.v SCAN_DIR=$(C_BUILD)/scan
+	$(MAKE) --no-print-directory eco_sim
+	$(MAKE) --no-print-directory handoff_compact
+	$(SIGNOFF_COMPACT) $(SIGNOFF_COMPACT_ARGS)
+
+# Hand-off views of the compact, built as release 1.1's are, from its own layout, for
+# handoff/fru_compact/. The cell keeps the name fru. The constraints are the block's.
+C_HANDOFF_DIR := $(C_BUILD)/handoff
+C_HANDOFF_WORK := $(C_HANDOFF_DIR)/work
+C_HANDOFF_FILES := $(addprefix $(C_HANDOFF_DIR)/,$(COMMITTED_VIEWS) $(LARGE_VIEWS))
+C_COMMITTED := handoff/fru_compact
+
+$(C_HANDOFF_WORK)/fru_%.lib: $(C_RESULTS)/6_final.odb $(HANDOFF_SDC) flow/handoff_lib.tcl
+	mkdir -p $(@D)
+	HANDOFF_CORNER=$* HANDOFF_SDC=$(abspath $(HANDOFF_SDC)) HANDOFF_LIB=$(abspath $@) \
+	  $(FLOW_COMPACT) run RUN_SCRIPT=$(abspath flow/handoff_lib.tcl) RUN_LOG_NAME_STEM=handoff_$* \
+	  > $(C_HANDOFF_WORK)/lib_$*.log 2>&1 || { tail -20 $(C_HANDOFF_WORK)/lib_$*.log; exit 1; }
+	test -s $@
+
+$(C_HANDOFF_DIR)/fru_%.lib.gz: $(C_HANDOFF_WORK)/fru_%.lib
+	$(drop_generator_line) $< | gzip -n -9 > $@
+
+$(C_HANDOFF_WORK)/fru.lef: $(C_RESULTS)/6_final.odb flow/handoff_lef.tcl
+	mkdir -p $(@D)
+	HANDOFF_LEF=$(abspath $@) \
+	  $(FLOW_COMPACT) run RUN_SCRIPT=$(abspath flow/handoff_lef.tcl) RUN_LOG_NAME_STEM=handoff_lef \
+	  > $(C_HANDOFF_WORK)/lef.log 2>&1 || { tail -20 $(C_HANDOFF_WORK)/lef.log; exit 1; }
+	test -s $@
+
+$(C_HANDOFF_DIR)/fru.lef: $(C_HANDOFF_WORK)/fru.lef
+	$(drop_generator_line) $< > $@
+
+$(C_HANDOFF_DIR)/fru.v: $(C_RESULTS)/6_final.odb
+	mkdir -p $(@D)
+	$(drop_generator_line) $(C_RESULTS)/6_final.v > $@
+
+$(C_HANDOFF_DIR)/fru.spef: $(C_RESULTS)/6_final.odb
+	mkdir -p $(@D)
+	cp $(C_RESULTS)/6_final.spef $@
+
+$(C_HANDOFF_DIR)/fru.gds: $(C_FINAL)/fru.gds scripts/gds_undate.py
+	mkdir -p $(@D)
+	python3 scripts/gds_undate.py $< $@
+
+$(C_HANDOFF_DIR)/spare_cells.txt: $(C_RESULTS)/6_final.odb
+	mkdir -p $(@D)
+	cp $(C_RESULTS)/spare_cells.txt $@
+
+$(C_HANDOFF_DIR)/SHA256SUMS: $(addprefix $(C_HANDOFF_DIR)/,$(LARGE_VIEWS))
+	cd $(@D) && sha256sum $(LARGE_VIEWS) > SHA256SUMS
+
+$(C_HANDOFF_DIR)/fru_func.sdc $(C_HANDOFF_DIR)/fru_shift.sdc: $(C_HANDOFF_DIR)/%: constraints/%
+	mkdir -p $(@D)
+	cp $< $@
+
+$(C_HANDOFF_DIR)/fru.pin_order: flow/fru.pin_order
+	mkdir -p $(@D)
+	cp $< $@
+
+$(C_HANDOFF_WORK)/check.txt: $(C_HANDOFF_FILES) $(C_FINAL)/fru.def flow/handoff_check_lib.tcl flow/handoff_check.tcl
+	rm -f $@.new
+	for corner in $(HANDOFF_CORNERS); do \
+	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(C_HANDOFF_DIR) \
+	    sta -no_init -no_splash -exit flow/handoff_check_lib.tcl >> $@.new 2>&1 || { cat $@.new; exit 1; }; \
+	done
+	HANDOFF_DIR=$(C_HANDOFF_DIR) HANDOFF_DEF=$(C_FINAL)/fru.def HANDOFF_CORNERS='$(HANDOFF_CORNERS)' \
+	  tclsh flow/handoff_check.tcl >> $@.new 2>&1 || { cat $@.new; exit 1; }
+	cat $@.new
+	mv $@.new $@
+
+# The LEF's pins must stand where the edge table puts them, and the pin order must be 1.0's. The
+# fault cases move a pin, put one on the other layer or on the wrong edge, and change the order.
+$(C_HANDOFF_WORK)/pins.txt: $(C_HANDOFF_DIR)/fru.lef $(C_HANDOFF_DIR)/fru.pin_order $(C_EDGE) flow/fru.pin_order \
+  tests/cases/handoff/pins_equal.py tests/cases/handoff/pins_table.sh
+	tests/cases/handoff/pins_table.sh $(C_EDGE) $(C_HANDOFF_DIR)/fru.lef $(C_HANDOFF_DIR)/fru.pin_order \
+	  flow/fru.pin_order $(C_HANDOFF_WORK)/pins_table > $@.new 2>&1 || { cat $@.new; exit 1; }
+	cat $@.new
+	mv $@.new $@
+
+# The consumer test on the committed views of the compact, at 943 ps, with the router's edge at
+# the table's positions.
+$(C_HANDOFF_WORK)/consumer.txt: $(addprefix $(C_COMMITTED)/,fru.lef fru_SS.lib.gz fru_FF.lib.gz fru.pin_order) \
+  $(C_EDGE) $(wildcard tests/cases/handoff/*)
+	mkdir -p $(@D)
+	OPENROAD_EXE=$(OPENROAD_EXE) tests/cases/handoff/run.sh $(C_COMMITTED)/fru.lef $(C_COMMITTED)/fru_SS.lib.gz \
+	  $(C_COMMITTED)/fru_FF.lib.gz $(C_COMMITTED)/fru.pin_order $(C_HANDOFF_WORK)/consumer 943 $(C_EDGE) > $@.new 2>&1 \
+	  || { cat $@.new; exit 1; }
+	cat $@.new
+	mv $@.new $@
+
+handoff_compact: $(C_HANDOFF_WORK)/check.txt $(C_HANDOFF_WORK)/consumer.txt $(C_HANDOFF_WORK)/pins.txt
+
+update_handoff_compact: $(C_HANDOFF_WORK)/check.txt
+	mkdir -p $(C_COMMITTED)
+	cp $(addprefix $(C_HANDOFF_DIR)/,$(COMMITTED_VIEWS)) $(C_COMMITTED)/
+
+# doc/fru_compact_units.png, the compact's placement coloured by unit, and its Vt mix.
+picture_compact: $(C_FINAL)/fru.def scripts/unit_map.py
+	python3 scripts/unit_map.py $(C_FINAL)/fru.def doc/fru_compact_units.png
+
+vt_mix_compact: $(C_FINAL)/fru.def scripts/vt_mix.py
+	python3 scripts/vt_mix.py $< > $(C_BUILD)/vt_mix.txt
+	cat $(C_BUILD)/vt_mix.txt

@@ -104,7 +104,7 @@ def main():
         ("file region", (region[0], region[1], region[2], core[3])),
         ("bank zone W2 (inner east)", (region[2], band_top, windows[2][0], core[3])),
         ("bank zone W3 (outer east)", (windows[2][2], band_top, windows[3][0], core[3])),
-        ("queue column sides", (region[0], band_top, region[2], region[1])),
+        ("queue channel", (region[0], band_top, region[2], region[1])),
         ("south band", (core[0], core[1], core[2], band_top)),
     ]
     print(f"zone fill of {label}: cells by their centre over each zone's rows (fillers and decaps left out)")

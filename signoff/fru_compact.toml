@@ -34,3 +34,43 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after global placement"
+
+# HAND-OFF VIEWS
+# Release 1.3's views, in a folder of their own with the cell name fru. make handoff_compact builds
+# them from the compact's layout, and make update_handoff_compact copies them into
+# handoff/fru_compact/.
+[[rebuilt]]
+committed = "handoff/fru_compact/fru.lef"
+built = "build/fru_compact/handoff/fru.lef"
+
+[[rebuilt]]
+committed = "handoff/fru_compact/fru_SS.lib.gz"
+built = "build/fru_compact/handoff/fru_SS.lib.gz"
+
+[[rebuilt]]
+committed = "handoff/fru_compact/fru_TT.lib.gz"
+built = "build/fru_compact/handoff/fru_TT.lib.gz"
+
+[[rebuilt]]
+committed = "handoff/fru_compact/fru_FF.lib.gz"
+built = "build/fru_compact/handoff/fru_FF.lib.gz"
+
+[[rebuilt]]
+committed = "handoff/fru_compact/fru.pin_order"
+built = "build/fru_compact/handoff/fru.pin_order"
+
+[[rebuilt]]
+committed = "handoff/fru_compact/fru_func.sdc"
+built = "build/fru_compact/handoff/fru_func.sdc"
+
+[[rebuilt]]
+committed = "handoff/fru_compact/fru_shift.sdc"
+built = "build/fru_compact/handoff/fru_shift.sdc"
+
+[[rebuilt]]
+committed = "handoff/fru_compact/spare_cells.txt"
+built = "build/fru_compact/handoff/spare_cells.txt"
+
+[[rebuilt]]
+committed = "handoff/fru_compact/SHA256SUMS"
+built = "build/fru_compact/handoff/SHA256SUMS"
