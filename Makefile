@@ -40,7 +40,7 @@ FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 SIGNOFF = signoff run signoff/fru.toml -j 4
 SIGNOFF_ARGS ?=
 
-.PHONY: south_edge floorplan_compact place_compact grt_compact final_compact signoff_compact handoff_compact update_handoff_compact picture_compact vt_mix_compact drop_map_1200 picture_1200 vt_mix_1200 leakage_1200 budget_1200 sim_1200 synth_1200 place_1200 final_1200 signoff_1200 handoff_1200 update_handoff_1200 eco_src eco_sim eco_synth eco_layout eco_signoff eco_paths eco_cases all sim model synth floorplan place equiv early throughput ci signoff final handoff update_handoff scan picture vt_mix drop_map clean FORCE
+.PHONY: drop_map_compact south_edge floorplan_compact place_compact grt_compact final_compact signoff_compact handoff_compact update_handoff_compact picture_compact vt_mix_compact drop_map_1200 picture_1200 vt_mix_1200 leakage_1200 budget_1200 sim_1200 synth_1200 place_1200 final_1200 signoff_1200 handoff_1200 update_handoff_1200 eco_src eco_sim eco_synth eco_layout eco_signoff eco_paths eco_cases all sim model synth floorplan place equiv early throughput ci signoff final handoff update_handoff scan picture vt_mix drop_map clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -495,7 +495,23 @@ $(C_BUILD)/judge/classes.txt: $(C_RESULTS)/5_1_grt.odb scripts/timing_classes.tc
 $(C_BUILD)/judge/f4_classes.txt: $(FLOW_RESULTS)/5_1_grt.odb scripts/timing_classes.tcl
 	$(call timing_classes,$(FLOW),$(FLOW_RESULTS)/5_1_grt.odb,global_routing,1,$(FUNC_SDC),$@)
 
-grt_compact: $(C_BUILD)/judge/classes.txt $(C_BUILD)/judge/f4_classes.txt $(C_BUILD)/zones.txt
+# Static drop on the placed database, beside F4's by the same estimate (scripts/ir_estimate.tcl).
+define ir_estimate
+	mkdir -p $(dir $(3))
+	ESTIMATE_DB=$(abspath $(2)) ESTIMATE_SDC=$(abspath $(FUNC_SDC)) ESTIMATE_OUT=$(abspath $(3)) \
+	  $(1) run RUN_SCRIPT=$(CURDIR)/scripts/ir_estimate.tcl RUN_LOG_NAME_STEM=ir_estimate \
+	  > $(3).log 2>&1 || { tail -20 $(3).log; exit 1; }
+	grep '^ir_estimate:' $(3)
+endef
+
+$(C_BUILD)/judge/ir_compact.txt: $(C_RESULTS)/3_place.odb scripts/ir_estimate.tcl
+	$(call ir_estimate,$(FLOW_COMPACT),$<,$@)
+
+$(C_BUILD)/judge/ir_f4.txt: $(FLOW_RESULTS)/3_place.odb scripts/ir_estimate.tcl
+	$(call ir_estimate,$(FLOW),$<,$@)
+
+grt_compact: $(C_BUILD)/judge/classes.txt $(C_BUILD)/judge/f4_classes.txt $(C_BUILD)/zones.txt \
+  $(C_BUILD)/judge/ir_compact.txt $(C_BUILD)/judge/ir_f4.txt
 
 # ROUTED LAYOUT IN THE COMPACT SITE
 $(C_RESULTS)/6_final.odb: $(C_RESULTS)/3_place.odb
@@ -568,14 +584,15 @@ $(BUILD)/final_floorplan.pass: $(FLOW_RESULTS)/6_final.odb $(FLOORPLAN_CHECK)
 	  RUN_LOG_NAME_STEM=check_floorplan_final
 	touch $@
 
-# Release 1.0 (layout F4), release 1.1 (ECO 1 on F4) and release 1.2 (the speed grade) are
-# signed off one after the other.
+# Release 1.0 (layout F4), release 1.1 (ECO 1 on F4), release 1.2 (the speed grade) and release
+# 1.3 (the compact derivative) are signed off one after the other.
 signoff: $(SYNTH_DIR)/fru.v $(FINAL_DIR)/fru.def $(FINAL_DIR)/fru.gds $(BUILD)/final_floorplan.pass
 	$(MAKE) --no-print-directory scan
 	$(MAKE) --no-print-directory sim
 	$(SIGNOFF) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory eco_signoff
 	$(MAKE) --no-print-directory signoff_1200
+	$(MAKE) --no-print-directory signoff_compact
 
 # The project's own checks of the fixed layout, as for F4, then its sign-off.
 SIGNOFF_ECO = signoff run signoff/fru_eco1.toml -j 4
@@ -1035,9 +1052,19 @@ update_handoff_compact: $(C_HANDOFF_WORK)/check.txt
 	mkdir -p $(C_COMMITTED)
 	cp $(addprefix $(C_HANDOFF_DIR)/,$(COMMITTED_VIEWS)) $(C_COMMITTED)/
 
-# doc/fru_compact_units.png, the compact's placement coloured by unit, and its Vt mix.
-picture_compact: $(C_FINAL)/fru.def scripts/unit_map.py
+# doc/fru_compact_units.png, the compact's placement coloured by unit, doc/fru_compact_layout.png,
+# its routed wires, and its Vt mix.
+picture_compact: $(C_FINAL)/fru.def scripts/unit_map.py scripts/layout_picture.tcl
 	python3 scripts/unit_map.py $(C_FINAL)/fru.def doc/fru_compact_units.png
+	mkdir -p $(C_BUILD)/picture
+	PICTURE_DEF=$(C_FINAL)/fru.def PICTURE_DIR=$(C_BUILD)/picture QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit scripts/layout_picture.tcl > $(C_BUILD)/picture.log 2>&1 \
+	  || { tail -20 $(C_BUILD)/picture.log; exit 1; }
+	cp $(C_BUILD)/picture/fru_layout.png doc/fru_compact_layout.png
+
+# The compact's drop map, from the per-pin voltages of its last whole sign-off run.
+drop_map_compact: build/signoff/fru_compact/ir/VDD.voltage.csv scripts/drop_map.py
+	python3 scripts/drop_map.py $< power doc/fru_compact_ir_drop_vdd.png
 
 vt_mix_compact: $(C_FINAL)/fru.def scripts/vt_mix.py
 	python3 scripts/vt_mix.py $< > $(C_BUILD)/vt_mix.txt

@@ -8,13 +8,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-# M5 straps at 10.08 um from 4.68 um put two pairs into the queue channel's
-# clear width (97.5 and 107.6 um), one 3.6 um from each inner window's pin edge
-# and 8.1 um from each outer one, and none into a macro halo (doc/spec.rst).
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.08 -offset 4.68
+# M5 straps at 9.552 um from 0.144 um put two pairs into each outer bank zone and into the queue
+# channel's clear width, one 2.5 um from each outer window's pin edge and 5.7 um from each inner
+# one, and none into a macro halo (doc/spec.rst). At 10.08 um (C1) an outer zone kept one pair,
+# and the drop reached 2.94% on VSS there (run SO19).
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 9.552 -offset 0.144
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
+# M8 carries power only, so its straps run at half the block's pitch. At 21.6 um the top rows
+# lay 16 um above the last M8 strap and drew their current along M7, and C1's drop reached 2.94%
+# on VSS at the north edge of the east outer zone (run SO19).
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 5.4
 # Eleven M9 pairs a rail, as on the block, centred over the narrower core.
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 18.36 -offset 6.24
 
