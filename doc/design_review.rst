@@ -258,3 +258,70 @@ command's notes.
 The same reading noted that the shift-mode port shares become those of 833 ps (42% in, 46% out),
 that the consumer test had 943 ps written in, that the speed grade's views keep the cell name
 ``fru`` in a folder of their own, and that a release run cannot pass with a miss listed.
+
+Compact derivative review
+-------------------------
+
+The plan for the compact derivative (configuration ``fru_compact``, release 1.1's function laid out
+at 943 ps in a site 15% smaller, with the router pins in 1.0's order along a shorter south edge) was
+reviewed in the same way before work began, against the plan, the released layouts' placement by
+unit, the project's checks and the sign-off command's goals.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 8 30 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CD-1 Zones cut equally
+     - The width was taken equally from the four bank zones, but F4's outer zones are under 30%
+       full and its inner ones about 55%. At 19.3 um an inner zone keeps 17.3 um of rows for cells
+       that fill 26.3 um to 55%, about 80 to 85% with no room for hold buffers or spares. Over its
+       rows the block comes to about 65%, above the 0.62 placement density.
+     - high
+     - Zones sized from F4's fill by zone: outer zones at their floor (18.3 um), inner zones of 24
+       um and a file region of 49.4 um, with each zone's fill counted over its own rows.
+     - *FRU block specification*, section "Compact floorplan (release 1.3)"; the fill by zone of C1
+       and C2 at placement and after routing (*Compact layouts C1 and C2*), highest 74% in the file
+       region
+   * - CD-2 One strap pair left in the queue channel
+     - The grid rule read "no M5 strap in a queue-macro channel", the reverse of the fix that took
+       the drop from 2.97% (F3) to 1.85% (F4). The block's strap offset on the narrower core puts
+       one pair into the channel, and 9 M9 pairs at the block's pitch feed 58 mW into rows 30%
+       denser.
+     - high
+     - M5 straps derived from the compact's macro positions: two pairs in the channel, none in a
+       halo, one within 8 um of each window pin edge. Eleven M9 pairs a rail at 18.36 um. A drop
+       estimate on the placement before routing.
+     - placed estimate beside F4's (*Compact layouts C1 and C2*); sign-off's ir check on C1 (run
+       SO19, 2.94% on VSS with one pair in each outer zone), which led to C2's grid of two pairs in
+       each outer zone and M8 at half pitch (1.40% and 1.35%, run SO20)
+   * - CD-3 Aspect bound in code
+     - The floorplan check holds the core aspect to 2.0 to 2.4 in code, so it fails the 1.86:1
+       core on every landing, and its placed bound of 70% is about the compact's own figure.
+     - medium
+     - The check reads ``FLOORPLAN_ASPECT`` from the flow settings, with the block's bounds as the
+       default. The compact sets 1.80 to 1.90, 58 to 64% at the start and 76% placed.
+     - floorplan check on C1's placed and routed databases; fault cases one step past each aspect
+       bound, on netlists padded to 64.1% and 63.9%, and at C1's own placed figure
+       (``make build/fru_compact/cases.txt``); the checks of F4, F4-E1 and G2 pass unchanged
+   * - CD-4 Pin checks hold 1.0's positions
+     - The consumer test puts every south pin at 8.556 um plus 0.288 um per index, and the pin check
+       compares the LEF with F4's, so all 780 pins of the compact fail. A uniform 0.192 um pitch
+       would span 150 um and put in1's last pins in the queue macros' halo.
+     - medium
+     - An edge table (``fru_compact/south_edge.txt``) fixed before the first layout, 5.244 to
+       199.952 um, with the egress pins under the queue column, given in *FRU integration notes*.
+       The flow places the pins from it, and the pin check and the consumer test take it as an
+       argument, with 1.0's positions as the default.
+     - pin check of the compact's LEF against the table with five fault cases, consumer test of the
+       compact's views at 943 ps with a moved pin (``make handoff_compact``)
+   * - CD-5 Die area alone does not state the site
+     - A 196.992 x 116.64 um outline (22,977 um2) would pass a die-area goal and not fit the
+       router's slice.
+     - medium
+     - The locked limits also bound the die width (205.2 um) and height (112.32 um).
+     - sign-off's goals check on C1 and C2 (runs SO19 and SO21)

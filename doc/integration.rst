@@ -87,6 +87,56 @@ keeps 182.3 ps of hold at FF in that case, which bounds how late the router's ca
 be clocked. Setup at SS keeps 600.1 ps into ``in0_valid`` and 455.6 ps from ``out0_valid`` with the
 router register at the pin.
 
+Compact derivative (release 1.3)
+--------------------------------
+
+Release 1.3 (*FRU releases*, section "Release 1.3") is release 1.1's function laid out again for
+the chip's next revision, whose FRU sites are 205.2 um wide and keep the router slice's height of
+112.32 um. The die is 205.2 x 112.32 um, the cell is still named ``fru``, and its views are in
+``handoff/fru_compact/``. A chip uses one of the two outlines. The clock, the port budgets and the
+constraints are release 1.1's.
+
+The router pins keep 1.0's order, names and layers, so ``fru.pin_order`` is 1.0's byte for byte,
+but they no longer sit at a uniform pitch. Their x positions are in the edge table
+``fru_compact/south_edge.txt``, one line a pin: name, layer, x of the pin's centre in database
+units (1000 a micron) and in microns from the block's west edge. Every pin is 0.192 um deep at the
+south edge and lies on its layer's track, so the step between neighbours varies from 0.196 to
+0.300 um around a nominal 0.25 um.
+
+=============== ===================== ========================================================
+Ports           x of pin centre (um)  Lies under
+=============== ===================== ========================================================
+in0, in1        5.244 to 69.968       ingress 0 and 1, west of the queue column
+out0, out1      70.236 to 134.992     the queue register files and their halos
+in2, in3        135.228 to 199.952    ingress 2 and 3, east of the queue column
+=============== ===================== ========================================================
+
+The router's edge for this site must be laid out from the table. The LEF of the hand-off matches it
+pin for pin, which ``make handoff_compact`` checks. The north edge carries ``rst_n``, ``clk`` and
+``scan_en`` at 101.532, 102.588 and 103.692 um, about the core's centre, and each scan chain's pins
+over its eighth of the core. The M9 supply pins are 11 pairs a rail, 1.6 um wide and running the
+block's height, with ``VSS`` centred at x = 8.4 um and ``VDD`` at 11.6 um, and every 18.36 um
+after.
+
+The rule for the chip's clock tree is release 1.1's. The consumer test of the 1.3 views at 943 ps
+(run C2H, hold slack in ps):
+
+========================================== ======== ========
+Case                                       SS       FF
+========================================== ======== ========
+Ideal clock, ``in0_valid``                 245.9    117.9
+Ideal clock, ``out0_valid``                157.7    90.1
+Router register at the ``clk`` pin, in     8.6      -35.4
+Router register at the ``clk`` pin, out    304.2    178.4
+========================================== ======== ========
+
+With the router's port registers at the block's mean arrival (the ideal clock), ``in0_valid`` keeps
+117.9 ps of hold at FF. A router register clocked straight from the ``clk`` pin keeps 8.6 ps of hold
+on ``in0_valid`` at SS and misses by 35.4 ps at FF, since the views' hold requirement on that pin is
+65.6 ps at SS and 69.6 ps at FF. Such a register needs at least 36 ps more clock delay at FF, or
+hold repair on its wire, plus the chip's own margin. ``out0_valid`` keeps 178.4 ps of hold at FF in
+that case, which bounds how late the router's capture register may be clocked.
+
 Reset
 -----
 

@@ -116,7 +116,8 @@ Command                                 What it builds
                                         consumer test of the committed views
 ``make update_handoff``                 Copies the small views into ``handoff/``
 ``make signoff``                        All of the above for F4 with its whole sign-off run, then
-                                        ``make eco_signoff`` and ``make signoff_1200``
+                                        ``make eco_signoff``, ``make signoff_1200`` and ``make
+                                        signoff_compact``
 ``make eco_layout``                     ECO 1 on F4's routed database: DEF and GDS of F4-E1 in
                                         ``build/eco1/final/``
 ``make eco_signoff``                    F4-E1, its own checks and fault cases, the scan shift and
@@ -137,14 +138,28 @@ Command                                 What it builds
                                         sign-off run
 ``make budget_1200``                    F4 timed at 833 ps by endpoint class
 ``make leakage_1200``                   Leakage at TT of F4 and of the speed grade
+``make final_compact``                  The compact's layout flow from ECO 1's netlist to its DEF
+                                        and GDS in ``build/fru_compact/final/``
+``make handoff_compact``                Every view of the compact in
+                                        ``build/fru_compact/handoff/``, with the checks, the pin
+                                        check against the edge table and the consumer test
+``make update_handoff_compact``         Copies the compact's small views into
+                                        ``handoff/fru_compact/``
+``make signoff_compact``                The compact, its own checks and fault cases, the scan shift
+                                        and four-state simulations, the views and its whole
+                                        sign-off run
+``make grt_compact``                    The compact's fill by zone, worst paths by class at
+                                        global route and placed drop estimate, beside F4's
 ======================================= ==========================================================
 
 The layout flow and the ECO stage repeat themselves byte for byte at a fixed thread count, so the
 DEF, netlist and SPEF of a rebuild equal the released ones, and the GDS does too once its dates are
 cleared. A rebuilt netlist, SPEF or GDS can be compared with ``handoff/SHA256SUMS`` by ``sha256sum
 -c`` in ``build/eco1/handoff/``, and the speed grade's with ``handoff/fru_1200/SHA256SUMS`` in
-``build/fru_1200/handoff/``. The whole sign-off runs of ``signoff/fru_eco1.toml`` and
-``signoff/fru_1200.toml`` compare the small views with ``handoff/`` and ``handoff/fru_1200/``.
+``build/fru_1200/handoff/``, and the compact's with ``handoff/fru_compact/SHA256SUMS`` in
+``build/fru_compact/handoff/``. The whole sign-off runs of ``signoff/fru_eco1.toml``,
+``signoff/fru_1200.toml`` and ``signoff/fru_compact.toml`` compare the small views with
+``handoff/``, ``handoff/fru_1200/`` and ``handoff/fru_compact/``.
 
 What stays open
 ---------------

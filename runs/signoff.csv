@@ -28,6 +28,21 @@ fru_1200,setup_slack_ns,0.053039
 fru_1200,synth_cells,39051
 fru_1200,timed_endpoints,63096
 fru_1200,wire_length_um,662582
+fru_compact,bench_egress_flits_per_kcycle,1000
+fru_compact,bench_latency_max_cycles,10
+fru_compact,bench_partials_per_kcycle,1346
+fru_compact,cell_area_um2,8412.18
+fru_compact,core_area_um2,21695
+fru_compact,die_area_um2,23048.1
+fru_compact,excepted_endpoints,0
+fru_compact,exceptions,1
+fru_compact,hold_slack_ns,0.009297
+fru_compact,period_ns,0.943
+fru_compact,power_mw,58.2853
+fru_compact,setup_slack_ns,0.041273
+fru_compact,synth_cells,39497
+fru_compact,timed_endpoints,63096
+fru_compact,wire_length_um,634354
 fru_eco1,bench_egress_flits_per_kcycle,1000
 fru_eco1,bench_latency_max_cycles,10
 fru_eco1,bench_partials_per_kcycle,1346
