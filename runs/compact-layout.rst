@@ -158,3 +158,37 @@ Hold, FF            +8.6 ps      +9.3 ps
 
 The drop halved on both rails, and setup lost 21 ps of its margin to the changed routes, with the
 flow's final report at +35.6 ps. C2 went on to its whole run.
+
+Sign-off and views of C2
+------------------------
+
+C2 was rebuilt into ``build/fru_compact/`` and the project's own checks ran on its routed database:
+the floorplan check with the compact's bounds (every line passed, 70.3% of the core placed), its
+fault cases (8 of 8 for the aspect bounds, 7 of 7 for the utilization bounds), the scan shift
+simulation through all eight chains, and the hand-off checks (run C2H): 798 ports with arcs at
+each corner, the LEF's 780 south pins at the table's positions with 5 fault cases failing as they
+should, and the consumer test at 943 ps passing with a moved pin failing it.
+
+The whole run SO21 (``signoff run signoff/fru_compact.toml --record``, 38 minutes) ended in
+``SIGNOFF PASS`` with 29 checks passed, and wrote 15 rows into ``runs/signoff.csv``. From its
+report:
+
+=============================== ==================== ====================
+Figure                          C1 (SO19)            C2 (SO21)
+=============================== ==================== ====================
+Setup SS, TT, FF                +62.1, +294.1,       +41.3, +288.2,
+                                +363.8 ps            +403.4 ps
+Hold SS, TT, FF                 +21.5, +12.4, +8.6   +26.1, +15.7, +9.3
+Drop VDD, VSS                   2.65%, 2.94%         1.40%, 1.35%
+Power, workload run             58.3 mW              58.3 mW
+Wire length                     621,840 um           634,354 um
+Placed cells                    49,766               49,015
+Cell area                       8,415.5 um2          8,412.2 um2
+Port-register skew at SS        23.3 ps              20.5 ps
+Clock slew at TT                36.6 ps              38.0 ps
+DRC violations                  0                    0
+=============================== ==================== ====================
+
+Nothing went unchecked in SO21 but what the command marks not applicable (frozen, antenna, levels,
+faults and record, the last because the run wrote the record). Its mutant check keeps release
+1.1's one survivor in control logic, bit 27 of the configuration packet counter.
