@@ -7,6 +7,11 @@ floorplan (release 1.3)". It met the site and the clock at the first attempt and
 sign-off run SO19, but with the static drop on VSS at 2.94% against the limit of 3%. C2 is C1 with
 the power grid derived again, and is the layout of release 1.3.
 
+The edge table was committed before the first layout. The floorplan section of the specification
+was written with C1's first placement in hand, which changed the outer zones from 18.0 to 18.3 um
+(below), and the placed drop estimate of C1 ran while C1 was being routed, so it did not gate that
+routing.
+
 Floorplan and placement
 -----------------------
 
