@@ -307,7 +307,8 @@ unit, the project's checks and the sign-off command's goals.
        default. The compact sets 1.80 to 1.90, 58 to 64% at the start and 76% placed.
      - floorplan check on C1's placed and routed databases; fault cases one step past each aspect
        bound, on netlists padded to 64.1% and 63.9%, and at C1's own placed figure
-       (``make build/fru_compact/cases.txt``); the checks of F4, F4-E1 and G2 pass unchanged
+       (``make build/fru_compact/cases.txt``); the checks of F4, F4-E1 and G2 pass unchanged in
+       the clean-clone ``make signoff`` (run SO22)
    * - CD-4 Pin checks hold 1.0's positions
      - The consumer test puts every south pin at 8.556 um plus 0.288 um per index, and the pin check
        compares the LEF with F4's, so all 780 pins of the compact fail. A uniform 0.192 um pitch
@@ -318,7 +319,8 @@ unit, the project's checks and the sign-off command's goals.
        The flow places the pins from it, and the pin check and the consumer test take it as an
        argument, with 1.0's positions as the default.
      - pin check of the compact's LEF against the table with five fault cases, consumer test of the
-       compact's views at 943 ps with a moved pin (``make handoff_compact``)
+       compact's views at 943 ps with a moved pin (``make handoff_compact``, run C2H and again in
+       run SO22)
    * - CD-5 Die area alone does not state the site
      - A 196.992 x 116.64 um outline (22,977 um2) would pass a die-area goal and not fit the
        router's slice.

@@ -197,3 +197,29 @@ DRC violations                  0                    0
 Nothing went unchecked in SO21 but what the command marks not applicable (frozen, antenna, levels,
 faults and record, the last because the run wrote the record). Its mutant check keeps release
 1.1's one survivor in control logic, bit 27 of the configuration packet counter.
+
+Release run and clean rebuild (SO22)
+------------------------------------
+
+SO22 is ``make signoff ECO_SIGNOFF_ARGS=--release SIGNOFF_1200_ARGS=--release
+SIGNOFF_COMPACT_ARGS=--release`` from a clean clone of the release commit b6bb16b with an empty
+HOME, 2 hours 55 minutes from 18:21 to 21:17. To save time, the same clone first synthesized and
+then built F4, G2 and C2 side by side with ``make -j3 final final_1200 final_compact`` (5 minutes),
+each flow at the Makefile's 6 threads, before ``make signoff`` took them as built.
+
+* The DEFs came out as the working tree's: F4 900ba8b4..., F4-E1 79e414cf... and G2 1d2067f7..., as
+  in SO18, and C2 bf756fb5.... The rebuilt netlists, SPEF and GDS of releases 1.1, 1.2 and 1.3 match
+  their ``SHA256SUMS``.
+* ``signoff/fru.toml``: ``SIGNOFF PASS``, 29 checks passed.
+* ``signoff/fru_eco1.toml --release``: ``SIGNOFF PASS``, 31 passed, lock 3 of 3, rebuilt 9 of 9,
+  goals 7 of 7, record 17 of 17.
+* ``signoff/fru_1200.toml --release``: ``SIGNOFF PASS``, 30 passed, lock 3 of 3, rebuilt 9 of 9,
+  record 17 of 17.
+* ``signoff/fru_compact.toml --release``: ``SIGNOFF PASS``, 30 passed, lock 3 of 3, rebuilt 9 of 9,
+  goals 5 of 5, record 17 of 17.
+* The project's own checks on the way passed: the scan shift simulation of all four routed
+  netlists, the four-state simulation of the bench, the floorplan checks and their fault cases,
+  the hand-off checks and the consumer tests of releases 1.1, 1.2 and 1.3.
+
+The compact's release run is this one. No separate release run of ``signoff/fru_compact.toml`` was
+made in the working tree between SO21 and SO22.

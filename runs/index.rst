@@ -55,6 +55,7 @@ C2     C1 with the grid derived again  +35.6     0        +9.7    3 edges      0
 SO20   Slack, ir, electrical of C2     +41.3     0        +9.3    -            -      -            compact-layout.rst
 C2H    Views of C2, consumer at 943    -         -        -       -            -      -            compact-layout.rst
 SO21   Record of C2 (whole run)        +41.3     0        +9.3    -            0      8,412        compact-layout.rst
+SO22   ``make signoff`` of 1.3, clean  +41.3     0        +9.3    3 edges      0      8,412        compact-layout.rst
 ====== =============================== ========= ======== ======= ============ ====== ============ ==========================
 
 R8, SO1, F1, SO2, SO3, F2, SO4, HM1, F3, SO5, X3, F4, SO6, SO7 and SO8 give sign-off's slack on the
@@ -94,14 +95,17 @@ SIGNOFF_1200_ARGS=--release`` from a clean clone of 539cf1f with an empty HOME: 
 F4-E1 and G2 as the working tree, F4 signed off with 29 checks passed, F4-E1 as a release with 31
 and G2 as a release with 30.
 
-C1 to SO21 belong to the compact derivative (``signoff/fru_compact.toml``). C1 and C2 give the
+C1 to SO22 belong to the compact derivative (``signoff/fru_compact.toml``). C1 and C2 give the
 flow's final report on the extracted layout. C1 was judged at global route before it was routed,
 and its whole run SO19 passed with the drop on VSS at 2.94%. C2 is C1 with the M5 and M8 straps
 derived again, the layout of release 1.3, SO20 sign-off's slack, ir and electrical checks on it,
 C2H its hand-off views with their checks and the consumer test at 943 ps, and SO21 its whole run,
 which wrote its rows into ``runs/signoff.csv`` (``SIGNOFF PASS``, 29 checks passed). In C2, 3 gcell
 edges are over by one track after the repair that follows global routing, and detailed routing
-clears them.
+clears them. SO22 is ``make signoff ECO_SIGNOFF_ARGS=--release SIGNOFF_1200_ARGS=--release
+SIGNOFF_COMPACT_ARGS=--release`` from a clean clone of the release commit b6bb16b with an empty
+HOME: the same DEFs of F4, F4-E1, G2 and C2 as the working tree, F4 signed off with 29 checks
+passed, and F4-E1, G2 and C2 as releases with 31, 30 and 30.
 
 T1 is ``make throughput`` with the workload run of the bench: 1,314 partials per 1,000 cycles at 8
 file entries, 1,346 at 16 (the sign-off bench) and 1,373 at 24, against at least 1,200. T1 ran in
