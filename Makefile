@@ -5,6 +5,7 @@ SHELL := bash
 .DEFAULT_GOAL := all
 
 include tools/tools.mk
+include tools/speed_grade.mk
 
 # DESIGN
 design_list = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))$(1)))')
@@ -40,7 +41,7 @@ FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 SIGNOFF = signoff run signoff/fru.toml -j 4
 SIGNOFF_ARGS ?=
 
-.PHONY: drop_map_compact south_edge floorplan_compact place_compact grt_compact final_compact signoff_compact handoff_compact update_handoff_compact picture_compact vt_mix_compact drop_map_1200 picture_1200 vt_mix_1200 leakage_1200 budget_1200 sim_1200 synth_1200 place_1200 final_1200 signoff_1200 handoff_1200 update_handoff_1200 eco_src eco_sim eco_synth eco_layout eco_signoff eco_paths eco_cases all sim model synth floorplan place equiv early throughput ci signoff final handoff update_handoff scan picture vt_mix drop_map clean FORCE
+.PHONY: arcs_1200 arrival_1200 swap_check_1200 check_r12 drop_map_compact south_edge floorplan_compact place_compact grt_compact final_compact signoff_compact handoff_compact update_handoff_compact picture_compact vt_mix_compact drop_map_1200 picture_1200 vt_mix_1200 leakage_1200 budget_1200 sim_1200 synth_1200 place_1200 final_1200 signoff_1200 handoff_1200 update_handoff_1200 eco_src eco_sim eco_synth eco_layout eco_signoff eco_paths eco_cases all sim model synth floorplan place equiv early throughput ci signoff final handoff update_handoff scan picture vt_mix drop_map clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -276,15 +277,35 @@ eco_paths: $(ECO_BUILD)/paths/before.txt $(ECO_BUILD)/paths/after.txt
 # SPEED GRADE AT 1.2 GHZ
 # Release 1.1's function laid out again for 833 ps, in the same outline and pins. It builds from
 # the patched sources that eco/design.json lists, with its own constraints, synthesis script and
-# flow settings (fru_1200/config.mk, which includes the block's), in a build folder of its own.
+# flow settings, in a build folder of its own. Release 1.4's settings (fru_1200/power/) are the
+# default. SPEED_GRADE_RELEASE=1.2 builds release 1.2's layout from its kept settings
+# (fru_1200/config.mk) into another folder, since the stamps do not hash this choice.
+SPEED_GRADE_RELEASE ?= 1.4
+ifeq ($(SPEED_GRADE_RELEASE),1.4)
 G_BUILD := build/fru_1200
+G_CONFIG := fru_1200/power/config.mk
+G_FLOW_FILES := fru_1200/scan_swap.tcl $(sort $(wildcard fru_1200/power/*.mk fru_1200/power/*.tcl))
+G_SYNTHESIZE := synthesize_1200_power
+G_SYNTH_FILES := tools/synth_1200_power.tcl tools/synth_1200.tcl tools/speed_grade.mk
+# Delay cells are free for hold repair. Every other cell of the block's list stays barred.
+G_DONT_USE := *x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* \
+  X*xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
+else ifeq ($(SPEED_GRADE_RELEASE),1.2)
+G_BUILD := build/fru_1200_r12
+G_CONFIG := fru_1200/config.mk
+G_FLOW_FILES := $(sort $(wildcard fru_1200/*.mk fru_1200/*.tcl))
+G_SYNTHESIZE := synthesize_1200
+G_SYNTH_FILES := tools/synth_1200.tcl
+G_DONT_USE := $(DONT_USE)
+else
+$(error SPEED_GRADE_RELEASE is 1.4 or 1.2, not $(SPEED_GRADE_RELEASE))
+endif
 G_DESIGN := fru_1200/design.json
 g_list = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(G_DESIGN)"))$(1)))')
 G_RTL_FILES := $(call g_list,["files"])
 G_BENCH_FILES := $(call g_list,["bench"]["files"])
 G_FUNC_SDC := constraints/fru_1200_func.sdc
 G_SHIFT_SDC := constraints/fru_1200_shift.sdc
-G_FLOW_FILES := $(sort $(wildcard fru_1200/*.mk fru_1200/*.tcl))
 G_SYNTH_DIR := $(G_BUILD)/synth
 G_FLOW_WORK := $(G_BUILD)/flow
 G_RESULTS := $(G_FLOW_WORK)/results/asap7/fru/base
@@ -292,9 +313,9 @@ G_PLACED_DEF := $(G_RESULTS)/3_place.odb.def
 G_PLACED_NETLIST := $(G_RESULTS)/3_place.odb.v
 G_FINAL := $(G_BUILD)/final
 FLOW_1200 = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=fru_1200/config.mk DESIGN_NICKNAME=fru FLOW_VARIANT=base WORK_HOME=$(G_FLOW_WORK) \
+  DESIGN_CONFIG=$(G_CONFIG) DESIGN_NICKNAME=fru FLOW_VARIANT=base WORK_HOME=$(G_FLOW_WORK) \
   NUM_CORES=$(FLOW_CORES) OPENROAD_EXE=$(OPENROAD_EXE) SYNTH_NETLIST_FILES=$(G_SYNTH_DIR)/fru.v \
-  DONT_USE_CELLS='$(DONT_USE)' \
+  DONT_USE_CELLS='$(G_DONT_USE)' \
   -o $(G_RESULTS)/1_2_yosys.v -o $(G_RESULTS)/1_2_yosys.sdc
 SIGNOFF_1200 = signoff run signoff/fru_1200.toml -j 4
 SIGNOFF_1200_ARGS ?=
@@ -322,18 +343,18 @@ $(G_BUILD)/budget/f4_833.txt: $(FLOW_RESULTS)/6_final.odb $(G_FUNC_SDC) scripts/
 budget_1200: $(G_BUILD)/budget/f4_833.txt
 
 # SYNTHESIS AT 833 PS
-$(eval $(call content_stamp,$(G_SYNTH_DIR)/inputs.sha,$(G_DESIGN) $(G_RTL_FILES) $(G_FUNC_SDC) tools/synth_1200.tcl tools/tools.mk,$(SYNTH_VERSION)))
+$(eval $(call content_stamp,$(G_SYNTH_DIR)/inputs.sha,$(G_DESIGN) $(G_RTL_FILES) $(G_FUNC_SDC) $(G_SYNTH_FILES) tools/tools.mk,$(SYNTH_VERSION)))
 
 $(G_SYNTH_DIR)/fru.v: $(G_SYNTH_DIR)/inputs.sha
 	rm -rf $(G_SYNTH_DIR)/stages
-	$(call synthesize_1200,$(G_SYNTH_DIR),$(G_FUNC_SDC),$(G_RTL_FILES)) > $(G_SYNTH_DIR)/synth.log 2>&1 \
+	$(call $(G_SYNTHESIZE),$(G_SYNTH_DIR),$(G_FUNC_SDC),$(G_RTL_FILES)) > $(G_SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(G_SYNTH_DIR)/synth.log; exit 1; }
 	sed -n '2,6p' $(G_SYNTH_DIR)/results.txt
 
 synth_1200: $(G_SYNTH_DIR)/fru.v
 
 # FLOOR PLAN AND PLACEMENT AT 833 PS
-$(eval $(call content_stamp,$(G_BUILD)/flow.sha,$(G_SYNTH_DIR)/fru.v $(G_FUNC_SDC) $(G_SHIFT_SDC) $(FLOW_SDC) $(FLOW_FILES) $(G_FLOW_FILES),$(PNR_VERSION) $(DONT_USE)))
+$(eval $(call content_stamp,$(G_BUILD)/flow.sha,$(G_SYNTH_DIR)/fru.v $(G_FUNC_SDC) $(G_SHIFT_SDC) $(FLOW_SDC) $(FLOW_FILES) $(G_FLOW_FILES),$(PNR_VERSION) $(G_DONT_USE)))
 
 $(G_RESULTS)/2_floorplan.odb: $(G_BUILD)/flow.sha
 	rm -rf $(G_FLOW_WORK)
@@ -553,10 +574,30 @@ $(ECO_BUILD)/function.pass: $(ECO_BUILD)/function.sha $(ECO_SRC)/applied
 	$(SIGNOFF_ECO) --only lock,design,bench,mutants --out $(ECO_BUILD)/function
 	touch $@
 
+# Fault cases of the speed grade's own checks: the master comparison of the swap of Vt, the arc
+# comparison of the views and the consumer test with the router registers at a fixed arrival.
+$(G_BUILD)/cases_swap.txt: tests/cases/swap/def_masters_cases.sh scripts/def_masters.py
+	mkdir -p $(@D)
+	tests/cases/swap/def_masters_cases.sh $(G_BUILD)/cases_swap > $@.new 2>&1 || { cat $@.new; exit 1; }
+	mv $@.new $@
+
+$(G_BUILD)/cases_arcs.txt: tests/cases/handoff/arcs_cases.sh tests/cases/handoff/arcs_compare.py $(G_COMMITTED)/fru_FF.lib.gz
+	mkdir -p $(@D)
+	tests/cases/handoff/arcs_cases.sh $(G_COMMITTED)/fru_FF.lib.gz > $@.new 2>&1 || { cat $@.new; exit 1; }
+	mv $@.new $@
+
+$(G_BUILD)/cases_arrival.txt: tests/cases/handoff/fixed_arrival.sh tests/cases/handoff/consumer.tcl \
+  $(addprefix $(G_COMMITTED)/,fru.lef fru_SS.lib.gz fru_FF.lib.gz fru.pin_order)
+	mkdir -p $(@D)
+	OPENROAD_EXE=$(OPENROAD_EXE) tests/cases/handoff/fixed_arrival.sh $(addprefix $(G_COMMITTED)/,fru.lef fru_SS.lib.gz \
+	  fru_FF.lib.gz fru.pin_order) $(G_BUILD)/cases_arrival 833 $(R12_PORT_ARRIVAL) > $@.new 2>&1 \
+	  || { cat $@.new; exit 1; }
+	mv $@.new $@
+
 CI_STEPS := $(BUILD)/function.pass $(BUILD)/place.pass $(BUILD)/equiv.pass $(BUILD)/early.pass \
   $(BUILD)/floorplan_check.pass $(ECO_BUILD)/function.pass \
   $(G_BUILD)/function.pass $(G_BUILD)/place.pass $(G_BUILD)/equiv.pass $(G_BUILD)/early.pass \
-  $(G_BUILD)/floorplan_check.pass \
+  $(G_BUILD)/floorplan_check.pass $(G_BUILD)/cases_swap.txt $(G_BUILD)/cases_arcs.txt $(G_BUILD)/cases_arrival.txt \
   $(C_BUILD)/south_edge.pass $(C_BUILD)/function.pass $(C_BUILD)/place.pass $(C_BUILD)/equiv.pass \
   $(C_BUILD)/early.pass $(C_BUILD)/floorplan_check.pass
 
@@ -806,6 +847,13 @@ $(G_BUILD)/leakage.txt: $(FLOW_RESULTS)/6_final.odb $(G_RESULTS)/6_final.odb scr
 	$(call leakage,$(FLOW),$(FLOW_RESULTS),$(FUNC_SDC),$(@D)/leakage_f4.txt)
 	$(call leakage,$(FLOW_1200),$(G_RESULTS),$(G_FUNC_SDC),$(@D)/leakage_1200.txt)
 	{ echo "F4: $$(tail -1 $(@D)/leakage_f4.txt)"; echo "fru_1200: $$(tail -1 $(@D)/leakage_1200.txt)"; } > $@
+	if [ -f $(G_RESULTS)/6_swap_before.def ]; then \
+	  LEAKAGE_DB=$(abspath $(G_RESULTS)/6_1_fill.odb) LEAKAGE_SPEF=$(abspath $(G_RESULTS)/6_final.spef) \
+	    LEAKAGE_SDC=$(abspath $(G_FUNC_SDC)) LEAKAGE_OUT=$(abspath $(@D)/leakage_1200_before_swap.txt) \
+	    $(FLOW_1200) run RUN_SCRIPT=$(CURDIR)/scripts/report_leakage.tcl RUN_LOG_NAME_STEM=leakage_before_swap \
+	    > $(@D)/leakage_1200_before_swap.txt.log 2>&1 || { tail -20 $(@D)/leakage_1200_before_swap.txt.log; exit 1; }; \
+	  echo "fru_1200 before the swap of Vt: $$(tail -1 $(@D)/leakage_1200_before_swap.txt)" >> $@; \
+	fi
 	cat $@
 
 leakage_1200: $(G_BUILD)/leakage.txt
@@ -818,7 +866,7 @@ $(G_BUILD)/final_floorplan.pass: $(G_RESULTS)/6_final.odb $(FLOORPLAN_CHECK)
 	touch $@
 
 # The speed grade's utilization bounds, each seen to fail on a netlist padded past it.
-$(G_BUILD)/cases.txt: $(G_RESULTS)/6_final.odb $(FLOORPLAN_CHECK) fru_1200/config.mk $(wildcard tests/cases/floorplan/*)
+$(G_BUILD)/cases.txt: $(G_RESULTS)/6_final.odb $(FLOORPLAN_CHECK) $(G_CONFIG) $(wildcard tests/cases/floorplan/*)
 	rm -rf $(G_BUILD)/cases
 	mkdir -p $(G_BUILD)/cases
 	OPENROAD_EXE=$(OPENROAD_EXE) tests/cases/floorplan/util_bounds.sh $(G_BUILD)/cases $(G_RESULTS)/6_final.odb \
@@ -919,12 +967,56 @@ $(G_HANDOFF_WORK)/consumer.txt: $(addprefix $(G_COMMITTED)/,fru.lef fru_SS.lib.g
   $(wildcard tests/cases/handoff/*)
 	mkdir -p $(@D)
 	OPENROAD_EXE=$(OPENROAD_EXE) tests/cases/handoff/run.sh $(G_COMMITTED)/fru.lef $(G_COMMITTED)/fru_SS.lib.gz \
-	  $(G_COMMITTED)/fru_FF.lib.gz $(G_COMMITTED)/fru.pin_order $(G_HANDOFF_WORK)/consumer 833 > $@.new 2>&1 \
-	  || { cat $@.new; exit 1; }
+	  $(G_COMMITTED)/fru_FF.lib.gz $(G_COMMITTED)/fru.pin_order $(G_HANDOFF_WORK)/consumer 833 '' \
+	  $(R12_PORT_ARRIVAL) > $@.new 2>&1 || { cat $@.new; exit 1; }
 	cat $@.new
 	mv $@.new $@
 
 handoff_1200: $(G_HANDOFF_WORK)/check.txt $(G_HANDOFF_WORK)/consumer.txt $(G_HANDOFF_WORK)/pins.txt
+
+# RELEASE 1.4 AGAINST RELEASE 1.2
+# Release 1.2's views at its release commit, its DEF of run SO18, and its router port registers'
+# mean clock arrival at SS and FF in ps (scripts/port_arrival.tcl on its routed layout), at which a
+# chip tree built for its views clocks the router's registers.
+R12_COMMIT := 539cf1f
+R12_DEF_SHA256 := 1d2067f73b6d55d6838ba52df28bf39f2244f3b1de29ffc894e61ecccfb45d93
+R12_PORT_ARRIVAL := 200.5,127.0
+R12_VIEWS := $(G_BUILD)/release_1.2
+
+$(R12_VIEWS)/%.lib.gz:
+	mkdir -p $(@D)
+	git show $(R12_COMMIT):handoff/fru_1200/$*.lib.gz > $@
+
+# Every port arc of the committed views against release 1.2's. Changed index points fail the
+# comparison, so the table is kept and read, and make goes on.
+arcs_1200: $(foreach corner,$(HANDOFF_CORNERS),$(R12_VIEWS)/fru_$(corner).lib.gz) tests/cases/handoff/arcs_compare.py
+	for corner in $(HANDOFF_CORNERS); do \
+	  echo "== $$corner, first entry of each table"; \
+	  python3 tests/cases/handoff/arcs_compare.py $(R12_VIEWS)/fru_$$corner.lib.gz $(G_COMMITTED)/fru_$$corner.lib.gz \
+	    --first --top 12 || true; \
+	  echo "== $$corner, every entry"; \
+	  python3 tests/cases/handoff/arcs_compare.py $(R12_VIEWS)/fru_$$corner.lib.gz $(G_COMMITTED)/fru_$$corner.lib.gz \
+	    --top 12 || true; \
+	done > $(G_BUILD)/arcs.txt
+	cat $(G_BUILD)/arcs.txt
+
+# The router port registers' mean clock arrival of the routed layout, at SS and at FF.
+$(G_BUILD)/arrival_%.txt: $(G_RESULTS)/6_final.odb scripts/port_arrival.tcl
+	ARRIVAL_CORNER=$* ARRIVAL_DB=$(abspath $<) ARRIVAL_SPEF=$(abspath $(G_RESULTS)/6_final.spef) \
+	  ARRIVAL_OUT=$(abspath $@) $(FLOW_1200) run RUN_SCRIPT=$(CURDIR)/scripts/port_arrival.tcl \
+	  RUN_LOG_NAME_STEM=arrival_$* > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	cat $@
+
+arrival_1200: $(G_BUILD)/arrival_SS.txt $(G_BUILD)/arrival_FF.txt
+
+# The swap of Vt on the routed layout changes masters only.
+swap_check_1200: $(G_RESULTS)/6_final.odb scripts/def_masters.py
+	python3 scripts/def_masters.py $(G_RESULTS)/6_swap_before.def $(G_RESULTS)/6_final.def | tee $(G_BUILD)/swap_check.txt
+
+# Release 1.2's layout, rebuilt from its kept settings, must give the DEF of run SO18.
+check_r12:
+	$(MAKE) --no-print-directory final_1200 SPEED_GRADE_RELEASE=1.2
+	echo "$(R12_DEF_SHA256)  build/fru_1200_r12/final/fru.def" | sha256sum -c
 
 update_handoff_1200: $(G_HANDOFF_WORK)/check.txt
 	mkdir -p $(G_COMMITTED)

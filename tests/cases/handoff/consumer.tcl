@@ -163,12 +163,13 @@ source $platform/setRC.tcl
 estimate_parasitics -placement
 
 # With an ideal clock the timer takes the block's insertion delay (its clock tree path arcs) off its
-# clk pin, as a top tree that balances the router registers with the block's registers would. With a
-# propagated clock and no tree, the router register and the block pin see the same edge and the arcs
-# count the block's latency in full. Setup is timed at SS and hold at SS and FF. Setup must not be
-# negative in either case, and hold not with the ideal clock. A negative hold slack with the
-# propagated clock is what the chip's tree must add to the router register's clock, or its hold
-# repair to that wire, so it is reported and does not fail the test.
+# clk pin, as a top tree that balances the router registers with the block's registers would. It
+# takes min_clock_tree_path for early arrivals and max_clock_tree_path for late ones, each at a clock
+# slew of 0. With a propagated clock and no tree, the router register and the block pin see the same
+# edge and the arcs count the block's latency in full. Setup is timed at SS and hold at SS and FF.
+# Setup must not be negative in any mode, and hold not with the ideal clock or a fixed arrival. A
+# negative hold slack with the propagated clock is what the chip's tree must add to the router
+# register's clock, or its hold repair to that wire, so it is reported and does not fail the test.
 set hold_slack [dict create]
 
 proc edge_path {name delay corner from to pin} {
@@ -207,9 +208,60 @@ proc edge_path {name delay corner from to pin} {
       $slack $corner $from $pin $launch $role $to $check $capture]
 }
 
-foreach mode {ideal propagated} {
+# FIXED ARRIVAL
+# ROUTER_ARRIVAL_SS and ROUTER_ARRIVAL_FF, in ps, clock the router registers that much after the
+# block's clk pin, as a chip tree built for an earlier release of the views would. This mode must run
+# after the propagated one, whose propagated clock it keeps.
+set router_arrival [dict create]
+foreach corner {SS FF} {
+  set value [expr {[info exists ::env(ROUTER_ARRIVAL_$corner)] ? $::env(ROUTER_ARRIVAL_$corner) : ""}]
+  if {$value eq ""} {
+    continue
+  }
+  if {![string is double -strict $value] || abs($value) > 1e5} {
+    error "ROUTER_ARRIVAL_$corner is '$value', not a clock arrival in ps"
+  }
+  dict set router_arrival $corner $value
+}
+set modes {ideal propagated}
+if {[dict size $router_arrival] == 2} {
+  lappend modes fixed
+} elseif {[dict size $router_arrival] == 1} {
+  error "ROUTER_ARRIVAL_SS and ROUTER_ARRIVAL_FF must be given together"
+}
+
+proc rise_arrival {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  if {![regexp {\(clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+    error "no rising clock arrival at $pin at $corner: $text"
+  }
+  return [list $early $late]
+}
+
+foreach mode $modes {
   if {$mode eq "propagated"} {
     set_propagated_clock [all_clocks]
+  }
+  if {$mode eq "fixed"} {
+    # The block pin's own wire is set to 0, so that the router registers lie exactly the requested
+    # time after it.
+    foreach corner {SS FF} {
+      set wanted [dict get $router_arrival $corner]
+      set_assigned_delay -net -corner $corner -from [get_ports clk] -to [get_pins u_fru/clk] 0
+      set_assigned_delay -net -corner $corner -from [get_ports clk] -to [get_pins {u_launch/CLK u_capture/CLK}] \
+        $wanted
+      lassign [rise_arrival u_fru/clk $corner] block_early block_late
+      set offsets {}
+      foreach pin {u_launch/CLK u_capture/CLK} {
+        lassign [rise_arrival $pin $corner] early late
+        lappend offsets [expr {$early - $block_early}] [expr {$late - $block_late}]
+      }
+      set low [tcl::mathfunc::min {*}$offsets]
+      set high [tcl::mathfunc::max {*}$offsets]
+      result arrival_fixed_$corner [expr {abs($low - $wanted) <= 0.5 && abs($high - $wanted) <= 0.5}] \
+        [format "u_launch/CLK and u_capture/CLK %.2f to %.2f ps after u_fru/clk at %s, %.2f ps requested" \
+          $low $high $corner $wanted]
+    }
   }
   edge_path setup_in_${mode}_SS max SS u_launch/CLK u_fru/in0_valid u_fru/in0_valid
   edge_path setup_out_${mode}_SS max SS u_fru/clk u_capture/D u_fru/out0_valid
@@ -225,7 +277,7 @@ foreach mode {ideal propagated} {
 
 # HOLD SUMMARY
 puts [format "%-28s %9s %9s" "hold slack (ps)" SS FF]
-foreach mode {ideal propagated} {
+foreach mode $modes {
   foreach {port key} {in0_valid in out0_valid out} {
     set row [format "%-28s" "hold $port $mode"]
     foreach corner {SS FF} {

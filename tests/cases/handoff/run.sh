@@ -1,16 +1,29 @@
 #!/bin/bash
-# usage: run.sh LEF SS_LIB FF_LIB PIN_ORDER OUTDIR [PERIOD_PS [EDGE_TABLE]]
+# usage: run.sh LEF SS_LIB FF_LIB PIN_ORDER OUTDIR [PERIOD_PS [EDGE_TABLE [SS_PS,FF_PS]]]
 # The views must pass the consumer test, and a LEF with one pin moved must fail it on the pin check.
-# The router's edge stands at 1.0's positions, or at an edge table's when one is given.
+# The router's edge stands at 1.0's positions, or at an edge table's when one is given (an empty
+# EDGE_TABLE keeps 1.0's). With SS_PS,FF_PS the router registers are also timed with their clock
+# that many ps after the block's clk pin, and must meet setup and hold there.
 set -u
-if [ $# -lt 5 ] || [ $# -gt 7 ]; then
-  echo "usage: $0 LEF SS_LIB FF_LIB PIN_ORDER OUTDIR [PERIOD_PS [EDGE_TABLE]]" >&2
+if [ $# -lt 5 ] || [ $# -gt 8 ]; then
+  echo "usage: $0 LEF SS_LIB FF_LIB PIN_ORDER OUTDIR [PERIOD_PS [EDGE_TABLE [SS_PS,FF_PS]]]" >&2
   exit 2
 fi
 period=${6:-943}
 if ! [[ $period =~ ^[0-9]+(\.[0-9]+)?$ ]] || [[ $period =~ ^[0.]+$ ]]; then
   echo "$0: the clock period '$period' is not a positive number of ps" >&2
   exit 2
+fi
+arrival_ss=
+arrival_ff=
+if [ -n "${8:-}" ]; then
+  number='-?[0-9]+(\.[0-9]+)?'
+  if ! [[ $8 =~ ^($number),($number)$ ]]; then
+    echo "$0: the router arrivals '$8' are not SS_PS,FF_PS" >&2
+    exit 2
+  fi
+  arrival_ss=${8%,*}
+  arrival_ff=${8#*,}
 fi
 : "${OPENROAD_EXE:?OPENROAD_EXE must name the place and route executable}"
 : "${FLOW_HOME:?FLOW_HOME must name the flow folder with the asap7 platform}"
@@ -28,7 +41,8 @@ out=$(cd "$5" && pwd)
 
 consumer() {
   BLOCK_LEF="$1" BLOCK_LIB_SS="$ss_lib" BLOCK_LIB_FF="$ff_lib" PIN_ORDER="$pin_order" CLOCK_PERIOD_PS="$period" \
-    EDGE_TABLE="$edge_table" "$OPENROAD_EXE" -no_init -exit -threads 2 "$here/consumer.tcl"
+    EDGE_TABLE="$edge_table" ROUTER_ARRIVAL_SS="$arrival_ss" ROUTER_ARRIVAL_FF="$arrival_ff" \
+    "$OPENROAD_EXE" -no_init -exit -threads 2 "$here/consumer.tcl"
 }
 
 passed=0
