@@ -301,6 +301,7 @@ else
 $(error SPEED_GRADE_RELEASE is 1.4 or 1.2, not $(SPEED_GRADE_RELEASE))
 endif
 G_DESIGN := fru_1200/design.json
+G_COMMITTED := handoff/fru_1200
 g_list = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(G_DESIGN)"))$(1)))')
 G_RTL_FILES := $(call g_list,["files"])
 G_BENCH_FILES := $(call g_list,["bench"]["files"])
@@ -886,7 +887,6 @@ G_HANDOFF_DIR := $(G_BUILD)/handoff
 G_HANDOFF_WORK := $(G_HANDOFF_DIR)/work
 G_HANDOFF_SDC := $(G_HANDOFF_WORK)/fru_func_views.sdc
 G_HANDOFF_FILES := $(addprefix $(G_HANDOFF_DIR)/,$(COMMITTED_VIEWS) $(LARGE_VIEWS))
-G_COMMITTED := handoff/fru_1200
 
 $(G_HANDOFF_SDC): $(G_FUNC_SDC)
 	mkdir -p $(@D)
