@@ -327,3 +327,68 @@ unit, the project's checks and the sign-off command's goals.
      - medium
      - The locked limits also bound the die width (205.2 um) and height (112.32 um).
      - sign-off's goals check on C1 and C2 (runs SO19 and SO21)
+
+Speed grade power recovery review
+---------------------------------
+
+The plan for release 1.4, a power-recovered layout of the speed grade in 1.2's footprint, was
+reviewed against release 1.2's records, scripts and settings before the budget run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 8 30 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - PR-1 Swaps before the last hold repair
+     - Every swap of 1.2 ran on global-route slack before the routes existed. G1 read -13.5 ps
+       there and +48.2 ps at sign-off, so a swap with a 25 ps margin reached only paths with about
+       80 ps of real slack (G2 saved 10% of the leakage).
+     - high
+     - One step after the last hold repair: logic cells (no flops, clock gates or cells on clock
+       nets) swapped to the slower flavor of the same size on the routed extraction, with no
+       legalization or routing (``fru_1200/power/vt_swap.tcl``).
+     - the swap's own report of setup and hold at both corners before and after, the master-only
+       DEF check (``make swap_check_1200``, with its fault cases), ``make leakage_1200`` before and
+       after the swap, sign-off's setup at SS and hold at every corner (run SO23)
+   * - PR-2 Cell power below F4's own
+     - A 5% cut of G2's cells (20.4 mW) lies 0.5 mW under F4's cells scaled to 833 ps, while the
+       power check runs at TT, where cell leakage is about 0.12 mW, and the slew and hold margins
+       cost power.
+     - high
+     - A budget by cell class from the power check's per-instance file before G3, and the target
+       set at F4's cells scaled to 833 ps (19.9 mW).
+     - run P1 and the power check of every layout, summed by class (``scripts/power_classes.py``)
+   * - PR-3 Hold at FF of +9 ps is typical only
+     - Sign-off read 8.73 to 9.3 ps with hold repaired last at 7 ps, while fewer hold cells leave
+       less margin.
+     - medium
+     - The speed grade's own margin, 13 ps at global route and again on the routed wires, chosen
+       from G3 to G7 (the flow's routed hold read up to 4.2 ps above sign-off's).
+     - sign-off's hold at FF in both modes (run SO23); hold cells by endpoint class against G2's
+       3,284 (run P1 and the layout record)
+   * - PR-4 The boundary moves with the tree
+     - The port arcs follow the port registers' clock arrival, which a new tree moves, and the
+       consumer test times against the views' own arrival, so it passes either way.
+     - high
+     - The router port registers' mean arrival held within 5 ps of 1.2's at SS and FF, every port
+       arc compared with 1.2's views, and the consumer test with the router registers at 1.2's
+       port arrival.
+     - ``make arrival_1200``, ``make arcs_1200``, the consumer test's fixed case and its fault
+       cases (``tests/cases/handoff/fixed_arrival.sh``), the integration notes' speed grade section
+   * - PR-5 Fallback bar on setup
+     - A fallback held to every G2 figure, setup included, refuses a layout that spends setup
+       toward +15 ps as levers 2 and 3 intend.
+     - medium
+     - A fallback is judged against the +15 ps floor on setup and against G2 on the rest.
+     - the rule applied to G3 to G8 in the layout record; not needed, since G8 met every target
+
+The same reading noted that the delay cells are barred by the block's list of cells not to use,
+which F4's, F4-E1's and C2's stamps hash, so the speed grade has its own list, and that G2 and G3
+must not share a build folder. The figure of 282 ps at SS given for 1.2's port registers is the
+latest register of its tree, a file entry flop, which is also its views' ``max_clock_tree_path``.
+The router port registers' own mean arrival in G2 is 200.5 ps at SS and 127.0 ps at FF
+(``scripts/port_arrival.tcl``), and PR-4 is held to those.

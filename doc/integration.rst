@@ -59,33 +59,61 @@ output 421.5 ps at SS against 401.1 ps in the view).
 Speed grade at 1.2 GHz
 ----------------------
 
-Release 1.2 (*FRU releases*, section "Release 1.2") is the same block laid out for 833 ps, for the
-chip's faster bin. It drops into any of the six sites in place of release 1.1: the outline, pins,
-pin order, layers, macro placement and supply pin shapes are 1.0's, and the cell is still named
-``fru``. Its views are in ``handoff/fru_1200/``, and the chip picks one set for each bin. The port
-budgets stay at 350 ps in and 380 ps out, counted as above.
+The speed grade (*FRU releases*, sections "Release 1.4" and "Release 1.2") is the same block laid
+out for 833 ps, for the chip's faster bin. It drops into any of the six sites in place of release
+1.1: the outline, pins, pin order, layers, macro placement and supply pin shapes are 1.0's, and the
+cell is still named ``fru``. Its views are in ``handoff/fru_1200/`` and are release 1.4's. Release
+1.2's are at its release commit 539cf1f. The LEF and the pin order of 1.4 equal 1.2's byte for
+byte, so only the Liberty views, the spare-cell list and the checksums change. The port budgets
+stay at 350 ps in and 380 ps out, counted as above.
 
-The consumer test of the 1.2 views at 833 ps (run G2H, hold slack in ps):
+The consumer test at 833 ps, hold slack in ps (runs G2H and SO23):
 
-========================================== ======== ========
-Case                                       SS       FF
-========================================== ======== ========
-Ideal clock, ``in0_valid``                 275.4    141.6
-Ideal clock, ``out0_valid``                159.3    85.5
-Router register at the ``clk`` pin, in     -6.4     -39.1
-Router register at the ``clk`` pin, out    319.9    182.3
-========================================== ======== ========
+============================================== ======== ======== ======== ========
+Case                                           1.2 SS   1.2 FF   1.4 SS   1.4 FF
+============================================== ======== ======== ======== ========
+Ideal clock, ``in0_valid``                     275.4    141.6    240.5    112.2
+Ideal clock, ``out0_valid``                    159.3    85.5     135.2    74.0
+Router register at the ``clk`` pin, in         -6.4     -39.1    +0.6     -37.3
+Router register at the ``clk`` pin, out        319.9    182.3    277.8    165.7
+Router registers at 1.2's port arrival, in     -        -        201.1    89.7
+Router registers at 1.2's port arrival, out    -        -        77.3     38.7
+============================================== ======== ======== ======== ========
 
-The rule for the chip's tree is the same as for release 1.1, with less room. With the router's port
-registers at the block's mean arrival (the ideal clock), ``in0_valid`` keeps 141.6 ps of hold at FF.
-A router register clocked straight from the ``clk`` pin misses hold on ``in0_valid`` at both corners,
-by 6.4 ps at SS and 39.1 ps at FF. The views' hold requirement on ``in0_valid`` is 80.6 ps at SS
-and 73.2 ps at FF, against 52.7 and 62.7 ps in release 1.1, because the speed grade's clock reaches
-its port registers later (282 ps at SS against 234 ps). Such a register needs at least
-40 ps more clock delay at FF, or hold repair on its wire, plus the chip's own margin. ``out0_valid``
-keeps 182.3 ps of hold at FF in that case, which bounds how late the router's capture register may
-be clocked. Setup at SS keeps 600.1 ps into ``in0_valid`` and 455.6 ps from ``out0_valid`` with the
-router register at the pin.
+Release 1.2's router port registers see the clock at 200.5 ps at SS and 127.0 ps at FF on the
+mean, and release 1.4's at 201.4 and 126.2 ps (``make arrival_1200``, with the extracted wires and
+no derates). A chip tree built for 1.2 that clocks the router's registers at that arrival keeps its
+hold and setup with the 1.4 views (the last two rows, with 543.5 ps of setup into ``in0_valid`` and
+692.6 ps from ``out0_valid`` at SS).
+
+The views' clock tree path arcs moved more. ``max_clock_tree_path`` at SS is 239.9 ps in 1.4
+against 281.9 ps in 1.2, and ``min_clock_tree_path`` 142.7 against 160.6 ps. The latest register
+of 1.2's tree was a file entry's flop behind its clock gate, with a clock edge of 55.7 ps at TT,
+and 1.4's tree brings those flops in. A chip tree that balanced the router's capture registers to
+1.2's ``max_clock_tree_path`` (281.87 ps at SS, 180.68 ps at FF) misses hold on ``out0_valid`` with
+the 1.4 views, by 4.1 ps at SS and 15.0 ps at FF, where the 1.2 views kept 1.6 ps at FF. Such a
+chip must re-time ``out0_valid`` and re-balance to the new arcs.
+
+Every port arc of the 1.4 views was compared with 1.2's (``make arcs_1200``). The tables' index
+points differ between the two releases, so the comparison fails on every table by design and
+reports the change at the index values that both share and at the first entry of each table, the
+least slew and load, where the router's short wires work. The largest changes of the router ports
+at the first entry, in ps:
+
+======================================== ============ ============ ============ ============
+Arc                                      1.2 SS       1.4 SS       1.2 FF       1.4 FF
+======================================== ============ ============ ============ ============
+``in1_flit[92]`` hold, fall              131.4        58.8         98.1         68.4
+``in1_flit[92]`` setup, fall             -68.6        +23.8        -60.2        -21.8
+``out1_flit[77]`` clock to output, rise  377.5        322.1        213.9        185.8
+``max_clock_tree_path``, rise            281.9        239.9        180.7        149.5
+======================================== ============ ============ ============ ============
+
+The scan ports moved most: ``scan_en``'s setup requirement fell by 185 to 327 ps, and ``scan_out``
+clock to output by up to 44 ps at FF, since the scan enable's buffer tree and the chains' last
+flops were placed anew. The hold requirement on ``in0_valid`` is 81.9 ps at SS and 74.8 ps at FF,
+against 80.6 and 73.2 ps in 1.2, so a router register clocked straight from the ``clk`` pin still
+needs about 40 ps more clock delay at FF, or hold repair on its wire, plus the chip's own margin.
 
 Compact derivative (release 1.3)
 --------------------------------

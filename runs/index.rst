@@ -56,6 +56,18 @@ SO20   Slack, ir, electrical of C2     +41.3     0        +9.3    -            -
 C2H    Views of C2, consumer at 943    -         -        -       -            -      -            compact-layout.rst
 SO21   Record of C2 (whole run)        +41.3     0        +9.3    -            0      8,412        compact-layout.rst
 SO22   ``make signoff`` of 1.3, clean  +41.3     0        +9.3    3 edges      0      8,412        compact-layout.rst
+P1     Power check of G2 and F4        -         -        -       -            -      -            fru1200-power.rst
+G3     All levers, hold 7.5, swap 10   +8.3      0        +4.7    -            0      -            fru1200-power.rst
+G4     Hold 12, swap 20                +17.9     0        +10.2   -            0      -            fru1200-power.rst
+CT1    Tree of G3, slew aim 27 ps      -         -        -       -            -      -            fru1200-power.rst
+CT2    Tree of G3, 20 sinks a leaf     -         -        -       -            -      -            fru1200-power.rst
+G5     G4 with 20 sinks a leaf         +19.4     0        +8.0    -            0      -            fru1200-power.rst
+G6     G5 with hold 16                 -         -        -       -            0      -            fru1200-power.rst
+G7     G5, port buffers kept, hold 13  +13.3     0        +7.1    -            0      -            fru1200-power.rst
+G8     G7, hold on routes, swap 25     +20.8     0        +9.4    -            0      -            fru1200-power.rst
+R1     G2 rebuilt from 1.2's settings  -         -        -       3 edges      0      8,565        fru1200-power.rst
+G9     G8, port buffers restored       +25.0     0        +13.0   4 edges      0      -            fru1200-power.rst
+SO23   Record of G9 (whole run)        +26.3     0        +12.4   -            0      8,407        fru1200-power.rst
 ====== =============================== ========= ======== ======= ============ ====== ============ ==========================
 
 R8, SO1, F1, SO2, SO3, F2, SO4, HM1, F3, SO5, X3, F4, SO6, SO7 and SO8 give sign-off's slack on the
@@ -106,6 +118,14 @@ clears them. SO22 is ``make signoff ECO_SIGNOFF_ARGS=--release SIGNOFF_1200_ARGS
 SIGNOFF_COMPACT_ARGS=--release`` from a clean clone of the release commit b6bb16b with an empty
 HOME: the same DEFs of F4, F4-E1, G2 and C2 as the working tree, F4 signed off with 29 checks
 passed, and F4-E1, G2 and C2 as releases with 31, 30 and 30.
+
+P1 to SO23 belong to release 1.4 of the speed grade. P1 is sign-off's power check alone on G2 and
+F4, the budget that G3 to G9 were laid out against. G3, G4, G5, G7 and G8 give sign-off's slack,
+power and electrical checks on each routed layout, each with its own ``--out``; G6 was not signed
+off, and G9 gives the flow's final report, with SO23 its whole record run (``SIGNOFF PASS``, 29
+checks passed). CT1 and CT2 are clock trees built again on G3's placement, judged by the router
+port registers' arrival at the tree stage. R1 is ``make check_r12``: release 1.2's layout rebuilt
+from its kept settings, with the DEF of SO18.
 
 T1 is ``make throughput`` with the workload run of the bench: 1,314 partials per 1,000 cycles at 8
 file entries, 1,346 at 16 (the sign-off bench) and 1,373 at 24, against at least 1,200. T1 ran in

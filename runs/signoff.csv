@@ -16,18 +16,18 @@ fru,wire_length_um,633066
 fru_1200,bench_egress_flits_per_kcycle,1000
 fru_1200,bench_latency_max_cycles,10
 fru_1200,bench_partials_per_kcycle,1346
-fru_1200,cell_area_um2,8565.17
+fru_1200,cell_area_um2,8406.96
 fru_1200,core_area_um2,25614.1
 fru_1200,die_area_um2,27123.9
 fru_1200,excepted_endpoints,0
 fru_1200,exceptions,1
-fru_1200,hold_slack_ns,0.006713
+fru_1200,hold_slack_ns,0.012428
 fru_1200,period_ns,0.833
-fru_1200,power_mw,66.7171
-fru_1200,setup_slack_ns,0.053039
-fru_1200,synth_cells,39051
+fru_1200,power_mw,65.2356
+fru_1200,setup_slack_ns,0.02626
+fru_1200,synth_cells,38860
 fru_1200,timed_endpoints,63096
-fru_1200,wire_length_um,662582
+fru_1200,wire_length_um,605516
 fru_compact,bench_egress_flits_per_kcycle,1000
 fru_compact,bench_latency_max_cycles,10
 fru_compact,bench_partials_per_kcycle,1346
