@@ -284,7 +284,7 @@ SPEED_GRADE_RELEASE ?= 1.4
 ifeq ($(SPEED_GRADE_RELEASE),1.4)
 G_BUILD := build/fru_1200
 G_CONFIG := fru_1200/power/config.mk
-G_FLOW_FILES := fru_1200/scan_swap.tcl $(sort $(wildcard fru_1200/power/*.mk fru_1200/power/*.tcl))
+G_FLOW_FILES := fru_1200/scan_swap.tcl $(sort $(wildcard fru_1200/power/*.mk fru_1200/power/*.tcl)) tools/route_hold_1200.tcl
 G_SYNTHESIZE := synthesize_1200_power
 G_SYNTH_FILES := tools/synth_1200_power.tcl tools/synth_1200.tcl tools/speed_grade.mk
 # Delay cells are free for hold repair. Every other cell of the block's list stays barred.

@@ -108,7 +108,7 @@ was not signed off (the flow read +20.0 ps of setup and +13.7 ps of hold).
 G7 keeps the port buffers (``fru_1200/power/port_buffers.tcl`` sets them dont_touch after placement)
 and repairs hold to 13 ps. Sign-off read setup at +13.3 ps (the flow +20.0) and hold at +7.1 ps
 (the flow +11.2): global route had left hold at 13.0 ps and routing took it to 8.4 ps. G8 repairs
-hold once more on the routed, extracted wires (``fru_1200/power/route_hold.tcl``, ends that miss
+hold once more on the routed, extracted wires (``tools/route_hold_1200.tcl``, ends that miss
 13 ps only) and swaps to a 25 ps margin, the widest gap seen between flow and sign-off after a swap
 being 6.7 ps.
 

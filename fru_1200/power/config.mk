@@ -42,7 +42,7 @@ export RECOVER_SETUP_MARGIN  = 5
 # slower flavor of the same size. The swap leaves many paths at its margin, and sign-off read
 # the worst of them 0.6 to 6.7 ps under the flow's figure (G3 to G7), so the margin is 25 ps
 # for at least 15 ps at sign-off.
-export POST_DETAIL_ROUTE_TCL = $(FRU_1200_POWER)/route_hold.tcl
+export POST_DETAIL_ROUTE_TCL = $(FRU_ROOT)/tools/route_hold_1200.tcl
 export ROUTE_HOLD_MARGIN     = $(HOLD_SLACK_MARGIN)
 export PRE_FINAL_REPORT_TCL  = $(FRU_1200_POWER)/vt_swap.tcl
 export SWAP_SETUP_MARGIN     = 25
