@@ -148,6 +148,15 @@ short hops. The clock tree's 1,074 buffers (767 in G2) cost 0.27 mW net, after t
 saved power in the flops. The slew figure in the table is sign-off's, over the 12,141 register clock
 pins; the queue macros' clock pins reach 46.7 ps at TT, as in G3 to G8.
 
+Rebuilds
+--------
+
+The release commit 455ce41 held the routed hold repair in ``fru_1200/power/route_hold.tcl``. Since
+it calls the router's own ``repair_routed_timing``, commits 675a900 and b9519f9 moved it unchanged
+to ``tools/route_hold_1200.tcl``. R2 cloned b9519f9 into an empty folder and ran ``make
+final_1200`` and ``make check_r12`` with an empty HOME, in 17 minutes beside two sign-off runs: G9
+came out with the release's DEF (SHA-256 90dd5641...) and G2 with SO18's (1d2067f7...).
+
 Swap of Vt on the routed layout
 -------------------------------
 

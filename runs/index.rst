@@ -68,6 +68,7 @@ G8     G7, hold on routes, swap 25     +20.8     0        +9.4    -            0
 R1     G2 rebuilt from 1.2's settings  -         -        -       3 edges      0      8,565        fru1200-power.rst
 G9     G8, port buffers restored       +25.0     0        +13.0   4 edges      0      -            fru1200-power.rst
 SO23   Record of G9 (whole run)        +26.3     0        +12.4   -            0      8,407        fru1200-power.rst
+R2     G9 and G2 rebuilt, clean clone  +25.0     0        +13.0   4 edges      0      -            fru1200-power.rst
 ====== =============================== ========= ======== ======= ============ ====== ============ ==========================
 
 R8, SO1, F1, SO2, SO3, F2, SO4, HM1, F3, SO5, X3, F4, SO6, SO7 and SO8 give sign-off's slack on the
@@ -125,7 +126,8 @@ power and electrical checks on each routed layout, each with its own ``--out``; 
 off, and G9 gives the flow's final report, with SO23 its whole record run (``SIGNOFF PASS``, 29
 checks passed). CT1 and CT2 are clock trees built again on G3's placement, judged by the router
 port registers' arrival at the tree stage. R1 is ``make check_r12``: release 1.2's layout rebuilt
-from its kept settings, with the DEF of SO18.
+from its kept settings, with the DEF of SO18. R2 is ``make final_1200`` and ``make check_r12`` in a
+clean clone of b9519f9 with an empty HOME: G9's DEF as at the release commit and G2's as SO18's.
 
 T1 is ``make throughput`` with the workload run of the bench: 1,314 partials per 1,000 cycles at 8
 file entries, 1,346 at 16 (the sign-off bench) and 1,373 at 24, against at least 1,200. T1 ran in
