@@ -141,12 +141,48 @@ Other logic           5.190    6.222    +1.032
 Standard cells        20.562   19.099   -1.463
 ===================== ======== ======== ========
 
+Sign-off's power check by part, in mW (P1 for F4 and G2, SO23 for G9; leakage includes the
+macros' Liberty leakage of 1.03 mW):
+
+=========== ======= ======= =======
+Part        F4      G2      G9
+=========== ======= ======= =======
+Total       58.17   66.72   65.24
+Internal    21.28   24.28   23.56
+Switching   7.78    9.26    8.56
+Leakage     1.11    1.18    1.12
+Clock       2.93    3.22    3.49
+Sequential  7.00    7.96    7.89
+Logic       7.65    9.38    7.71
+Macros      40.59   46.15   46.14
+=========== ======= ======= =======
+
 Its 3,630 hold cells feed scan inputs (1,494), macro inputs (96), port registers (1,053) and the
 rest (987). The port registers took 523 fewer cells than in G2, since one delay cell replaces
 several buffers; the scan inputs took 712 more, where the margin of 13 ps at FF reaches the chains'
 short hops. The clock tree's 1,074 buffers (767 in G2) cost 0.27 mW net, after the sharper edges
 saved power in the flops. The slew figure in the table is sign-off's, over the 12,141 register clock
 pins; the queue macros' clock pins reach 46.7 ps at TT, as in G3 to G8.
+
+Release runs
+------------
+
+SO24 is ``signoff run signoff/fru_1200.toml --release`` on the working tree of the release commit
+455ce41, with its own ``--out``, in 52 minutes beside the clean-clone run below::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  rebuilt      9 of 9 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS fru_1200: 30 passed; not applicable: frozen, antenna, levels, faults
+
+SO25 is ``make signoff ECO_SIGNOFF_ARGS=--release SIGNOFF_1200_ARGS=--release
+SIGNOFF_COMPACT_ARGS=--release`` from a clean clone of 455ce41 with an empty HOME, started beside
+SO24. It rebuilt F4, F4-E1 and G9 with the same DEFs as the working tree (SHA-256 900ba8b4...,
+79e414cf... and 90dd5641...). F4 ended in ``SIGNOFF PASS`` with 28 checks passed and F4-E1 as a
+release with 30. The clone stood in a folder with no ``../shared``, so their lock checks had nothing
+to compare (N/A). A link to the locked files was then put beside the clone, and ``signoff run
+--only lock`` of both configurations there passed 3 of 3; the speed grade's and the compact's
+release runs in the clone compared the lock themselves. XXSO25REST
 
 Rebuilds
 --------
