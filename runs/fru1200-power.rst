@@ -182,7 +182,9 @@ SO24. It rebuilt F4, F4-E1 and G9 with the same DEFs as the working tree (SHA-25
 release with 30. The clone stood in a folder with no ``../shared``, so their lock checks had nothing
 to compare (N/A). A link to the locked files was then put beside the clone, and ``signoff run
 --only lock`` of both configurations there passed 3 of 3; the speed grade's and the compact's
-release runs in the clone compared the lock themselves. XXSO25REST
+release runs in the clone compared the lock themselves.
+The clone's runs of the speed grade and the compact had not ended when this paragraph was
+written; their verdicts follow.
 
 Rebuilds
 --------
