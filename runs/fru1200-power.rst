@@ -183,8 +183,9 @@ release with 30. The clone stood in a folder with no ``../shared``, so their loc
 to compare (N/A). A link to the locked files was then put beside the clone, and ``signoff run
 --only lock`` of both configurations there passed 3 of 3; the speed grade's and the compact's
 release runs in the clone compared the lock themselves.
-The clone's runs of the speed grade and the compact had not ended when this paragraph was
-written; their verdicts follow.
+The speed grade's release run in the clone ended in ``SIGNOFF PASS`` with 30 checks passed, lock 3
+of 3, rebuilt 9 of 9 and record 17 of 17, 2 hours 50 minutes after the clone started. The
+compact's release run had not ended when this paragraph was written; its verdict follows.
 
 Rebuilds
 --------

@@ -70,6 +70,7 @@ G9     G8, port buffers restored       +25.0     0        +13.0   4 edges      0
 SO23   Record of G9 (whole run)        +26.3     0        +12.4   -            0      8,407        fru1200-power.rst
 R2     G9 and G2 rebuilt, clean clone  +25.0     0        +13.0   4 edges      0      -            fru1200-power.rst
 SO24   Release run of G9, locked       +26.3     0        +12.4   -            0      8,407        fru1200-power.rst
+SO25   ``make signoff`` of 1.4, clean  +26.3     0        +12.4   4 edges      0      8,407        fru1200-power.rst
 ====== =============================== ========= ======== ======= ============ ====== ============ ==========================
 
 R8, SO1, F1, SO2, SO3, F2, SO4, HM1, F3, SO5, X3, F4, SO6, SO7 and SO8 give sign-off's slack on the
