@@ -185,7 +185,9 @@ to compare (N/A). A link to the locked files was then put beside the clone, and 
 release runs in the clone compared the lock themselves.
 The speed grade's release run in the clone ended in ``SIGNOFF PASS`` with 30 checks passed, lock 3
 of 3, rebuilt 9 of 9 and record 17 of 17, 2 hours 50 minutes after the clone started. The
-compact's release run had not ended when this paragraph was written; its verdict follows.
+compact was rebuilt with C2's DEF (bf756fb5...) and its release run ended in ``SIGNOFF PASS`` with
+30 checks passed, lock 3 of 3, rebuilt 9 of 9 and record 17 of 17. The whole run took 3 hours
+22 minutes beside SO24, CI and R2, and ended with exit code 0.
 
 Rebuilds
 --------
