@@ -229,3 +229,27 @@ Banks 0 and 1 (and a COUNTERS reply) for egress 0    Round-robin; the order betw
 Flits of one bank                                    Leave in the order in which they left the bank pipeline
 Configuration packet against other ports' traffic    As in Configuration packets above
 ==================================================== ===================================================
+
+Wide-window derivative
+----------------------
+
+The wide-window derivative (release 1.5, configuration ``fru_2k``) has the ports, flit format, merge
+rule, credits, reset, configuration packets and counters above, with a window of 2,048 slots. A user
+sees these differences:
+
+========================== ======================================== ========================================
+Item                       Block (releases 1.0 to 1.4)              Wide-window derivative
+========================== ======================================== ========================================
+Window index               10 bits, ``atom[9:0]`` or                11 bits, ``atom[10:0]`` or
+                           ``atom[9:0] ^ atom[19:10]``              ``atom[10:0] ^ {atom[19:11], atom[11:10]}``
+Bank and egress port       ``index[1:0]``                           ``index[1:0]``, the same bank for every atom
+Slot                       ``index[9:2]``, 256 a bank               ``index[10:2]``, 512 a bank
+Atoms in flight, one slot  1,024 consecutive IDs                    2,048 consecutive IDs
+each
+Clear after reset          256 cycles                               256 cycles
+Flush walk, no egress      512 cycles after the file's write-back   1,024 cycles after the file's write-back
+back-pressure
+========================== ======================================== ========================================
+
+Under egress back-pressure the walk pauses while a bank's result FIFO is full, as in the block, so
+it ends only when the router has taken the FLUSHED flits. A full window emits 2,048 of them.

@@ -510,6 +510,114 @@ edge of the east outer zone, 5.8 um from that zone's one strap pair and 16 um ab
 strap. The grid above was derived from that result. On C2's placement the same estimate reads 27%
 below F4's on VDD and 37% below on VSS.
 
+Wide-window derivative (release 1.5)
+------------------------------------
+
+On a larger machine the partials of more atoms interleave on one link. The 1,024-slot window
+forwards unmerged the partials of any two atoms in flight that share a slot, and the link then
+carries them again. The wide-window derivative (configuration ``fru_2k``) doubles the window to
+2,048 slots with eight ``fakeram_256x128`` macros, two per bank. Everything else is release 1.1's:
+function, flit format, merge rule, configuration packets, counters, credits, reset rules, pins, pin
+order and the clock of 943 ps. The cell name stays ``fru``. No pipeline stage is added and
+``ACC_ENTRIES`` stays 16, so the throughput and latency targets of the block hold unchanged.
+
+The sources are release 1.1's patched sources with the patch ``fru_2k/rtl.patch`` on top, and the
+bench is release 1.1's patched bench with ``fru_2k/bench.patch``. ``make src_2k`` applies both to a
+copy in ``build/fru_2k/src``, so that no file of the four released layouts changes.
+
+Window index, bank and slot
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The window index is 11 bits. The bank is ``index[1:0]``, the slot within the bank is
+``index[10:2]`` (9 bits), and slot bit 8 names the macro of the bank: W<b>A holds slots 0 to 255
+and W<b>B slots 256 to 511, each at address ``slot[7:0]``.
+
+============== =================================================== ===================================
+Hash select    Index                                               Bank bits
+============== =================================================== ===================================
+0              ``atom[10:0]``                                      ``atom[1:0]``
+1              ``atom[10:0] ^ {atom[19:11], atom[11:10]}``         ``atom[1:0] ^ atom[11:10]``
+============== =================================================== ===================================
+
+Under both selects the bank bits are release 1.1's, so every atom keeps 1.1's bank and egress port.
+Under hash select 1 the index is still a one-to-one map of ``atom[10:0]`` for fixed upper bits:
+index bit 10 gives ``atom[10]``, and index bit 0 then gives ``atom[0]``. IDs 0 to 2,047 therefore
+take one slot each under hash select 0, and any 2,048 consecutive IDs aligned to 2,048 take one slot
+each under hash select 1. Two atoms that differ only in bit 10 share a bank and differ in slot bit 8
+under hash select 0. Under hash select 1 they differ in bank bit 0 and in slot bit 8, as they would
+in 1.1's bank.
+
+The 9-bit slot is computed at the crossbar and carried with the flit through the bank queue (137-bit
+words), into B0, and in the file's tags. It is never cut to 1.1's 8 bits: with 8 bits, atom 1,024
+(bank 0, slot 256) would reach B0 as slot 0, atom 0's slot.
+
+Two macros a bank
+~~~~~~~~~~~~~~~~~
+
+The bank keeps 1.1's port schedule: one access per bank per cycle, a read or a write-back, on the
+macro that the slot names. The other macro's enable stays low. The two macros are not two ports, so
+the bank's throughput is 1.1's. The window wrapper holds both macros, takes a 9-bit address and
+returns the word of the macro that was read. B0 registers the macro select with the read, and B1
+takes the named macro's word through a 2:1 select.
+
+Each window macro's clock passes through a clock gate of its own (the block's ``fru_clock_gate``,
+test enable on ``scan_en``), which is enabled in the cycles that access that macro: its read, its
+write-back, the reset clear and the flush walk. The kit's view of the macro charges its clock pin
+on every edge whether or not it is enabled (1.345 pJ, 2.85 mW at 943 ps), so eight free-running
+macros would draw about 23 mW for nothing. A gated macro holds its read data until its next edge,
+which B1 takes one cycle after the read. The layout moves each gate's clock input up the register
+tree until the macro is clocked about 50 ps ahead of the registers' mean arrival at SS, as the
+block does for its macros, so the macros' hold lead is kept through the gate.
+
+Clear and walk
+~~~~~~~~~~~~~~
+
+After the internal reset ends, both macros of every bank are written with empty words in parallel,
+one address a cycle, so the clear takes 256 cycles as in 1.1, and the ingress credits are returned
+only when it is done.
+
+The flush walk reads and then clears each of the bank's 512 slots in turn, W<b>A's 256 first and
+then W<b>B's, the four banks in parallel. With no egress back-pressure it takes 1,024 cycles
+(1.1: 512), after the file has been written back. It pauses as in 1.1 while any bank's result FIFO
+is full, so under back-pressure it lasts until the router has taken every FLUSHED flit and the
+remaining slots are walked. A walk of a full window emits 2,048 flits, 512 from each bank, and two
+banks share each egress port, so the walk then takes at least 1,024 cycles at the egress port's
+rate of one flit a cycle. Window-enable and hash-select writes wait for the walk as in 1.1.
+
+Window ownership models
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The ownership rules of *Window ownership models* (one valid copy of each slot, the file before the
+SRAM, one access per bank per cycle, write-back before the walk) are unchanged, because a slot
+still has one home and the bank still has one access a cycle. The models do not contain the macro
+select, the 9-bit slot, the two macros' clear in parallel or the clock gates. These are covered by
+the bench: the capacity phase, the directed case on index bit 10 and the reset run below.
+
+Capacity
+~~~~~~~~
+
+The capacity phase runs after a reset within an existing run of the bench, because the sign-off
+bench already has its most runs. It offers 2,048 atoms with IDs 0 to 2,047 under hash select 0,
+four contributors each (R = 4). Ingress 0 sends every atom in rising ID order and ingress 1 in
+falling ID order, and only then do ingress 2 and 3 send theirs, so that at the peak every atom has
+had a partial and none its last. Every atom must leave as one completed flit with the model's sums,
+and the bench prints ``FIGURE capacity_unmerged N``, the partials forwarded unmerged over this phase
+alone. The goal is 0. The same stimulus on release 1.1, where IDs i and i + 1,024 share a slot,
+forwards about 4,096 of the 8,192 partials unmerged.
+
+============================== ================================================================
+Bench case                      Checks
+============================== ================================================================
+Capacity phase                  2,048 atoms in flight, every partial merged, 0 unmerged
+Index bit 10                    Atoms that differ only in ``atom[10]``, under both hash selects:
+                                their banks, slots and egress ports as in the table above
+Reset                           A reset of the block alone in mid-traffic with atoms in both
+                                macros of a bank, and an access in the first cycle after it
+                                ends: both macros cleared
+============================== ================================================================
+
+The twelve runs of release 1.1's bench are kept with the window at 2,048 slots.
+
 Spare cells
 -----------
 
