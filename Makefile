@@ -41,7 +41,7 @@ FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 SIGNOFF = signoff run signoff/fru.toml -j 4
 SIGNOFF_ARGS ?=
 
-.PHONY: arcs_1200 arrival_1200 swap_check_1200 check_r12 drop_map_compact south_edge floorplan_compact place_compact grt_compact final_compact signoff_compact handoff_compact update_handoff_compact picture_compact vt_mix_compact drop_map_1200 picture_1200 vt_mix_1200 leakage_1200 budget_1200 sim_1200 synth_1200 place_1200 final_1200 signoff_1200 handoff_1200 update_handoff_1200 eco_src eco_sim eco_synth eco_layout eco_signoff eco_paths eco_cases all sim model synth floorplan place equiv early throughput ci signoff final handoff update_handoff scan picture vt_mix drop_map clean FORCE
+.PHONY: src_2k sim_2k function_2k synth_2k arcs_1200 arrival_1200 swap_check_1200 check_r12 drop_map_compact south_edge floorplan_compact place_compact grt_compact final_compact signoff_compact handoff_compact update_handoff_compact picture_compact vt_mix_compact drop_map_1200 picture_1200 vt_mix_1200 leakage_1200 budget_1200 sim_1200 synth_1200 place_1200 final_1200 signoff_1200 handoff_1200 update_handoff_1200 eco_src eco_sim eco_synth eco_layout eco_signoff eco_paths eco_cases all sim model synth floorplan place equiv early throughput ci signoff final handoff update_handoff scan picture vt_mix drop_map clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -545,6 +545,62 @@ $(C_FINAL)/fru.def $(C_FINAL)/fru.gds &: $(C_RESULTS)/6_final.odb
 	cp $(C_RESULTS)/6_final.gds $(C_FINAL)/fru.gds
 
 final_compact: $(C_FINAL)/fru.def $(C_FINAL)/fru.gds
+
+# WIDE-WINDOW DERIVATIVE
+# Release 1.1's function with a window of 2,048 slots in eight window SRAMs, laid out at 943 ps in
+# the wider site (321.408 x 112.32 um). Its sources are release 1.1's patched sources with the
+# patches in fru_2k/ on top, in a copy under build/fru_2k/src, and it has its own synthesis, flow
+# settings (fru_2k/config.mk, which includes the block's), build folder and views.
+K_BUILD := build/fru_2k
+K_SRC := $(K_BUILD)/src
+K_DESIGN := fru_2k/design.json
+K_PATCHES := $(sort $(wildcard fru_2k/*.patch))
+k_list = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(K_DESIGN)"))$(1)))')
+K_RTL_FILES := $(call k_list,["files"])
+K_BENCH_FILES := $(call k_list,["bench"]["files"])
+K_SYNTH_DIR := $(K_BUILD)/synth
+SIGNOFF_2K = signoff run signoff/fru_2k.toml -j 4
+SIGNOFF_2K_ARGS ?=
+
+# PATCHED SOURCES
+$(eval $(call content_stamp,$(K_BUILD)/src.sha,$(RTL_FILES) $(BENCH_FILES) $(ECO_PATCHES) $(K_PATCHES),))
+
+$(K_SRC)/applied: $(K_BUILD)/src.sha $(ECO_SRC)/applied
+	rm -rf $(K_SRC)
+	mkdir -p $(K_SRC)
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(K_SRC)/
+	for patch in $(K_PATCHES); do \
+	  echo "apply $$patch"; \
+	  patch -d $(K_SRC) -p1 -F0 -N --batch --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	touch $@
+
+$(K_RTL_FILES) $(K_BENCH_FILES): $(K_SRC)/applied ;
+
+src_2k: $(K_SRC)/applied
+
+sim_2k: $(K_RTL_FILES) $(K_BENCH_FILES) $(MODEL_FILES)
+	$(call bench_runs,$(K_DESIGN),$(K_BUILD)/sim,$(K_RTL_FILES) $(MODEL_FILES) $(K_BENCH_FILES))
+
+$(eval $(call content_stamp,$(K_BUILD)/function.sha,$(ECO_PATCHES) $(K_PATCHES) $(K_DESIGN) $(RTL_FILES) $(BENCH_FILES) $(MODEL_FILES) signoff/fru_2k.toml signoff/fru_2k.limits.toml,))
+
+$(K_BUILD)/function.pass: $(K_BUILD)/function.sha $(K_SRC)/applied
+	$(SIGNOFF_2K) --only lock,design,bench,mutants,coverage --out $(K_BUILD)/function
+	touch $@
+
+function_2k: $(K_BUILD)/function.pass
+
+# SYNTHESIS OF THE DERIVATIVE
+$(eval $(call content_stamp,$(K_SYNTH_DIR)/inputs.sha,$(K_DESIGN) $(K_RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,$(SYNTH_VERSION)))
+
+$(K_SYNTH_DIR)/fru.v: $(K_SYNTH_DIR)/inputs.sha
+	rm -rf $(K_SYNTH_DIR)/stages
+	$(call synthesize,$(K_SYNTH_DIR),$(FUNC_SDC),$(K_RTL_FILES)) > $(K_SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(K_SYNTH_DIR)/synth.log; exit 1; }
+	sed -n '2,6p' $(K_SYNTH_DIR)/results.txt
+	cat $(K_SYNTH_DIR)/units.txt
+
+synth_2k: $(K_SYNTH_DIR)/fru.v
 
 # CONTINUOUS INTEGRATION
 $(eval $(call content_stamp,$(BUILD)/function.sha,design.json $(RTL_FILES) $(BENCH_FILES) $(MODEL_FILES) signoff/fru.toml signoff/fru.limits.toml,))
