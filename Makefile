@@ -41,7 +41,7 @@ FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 SIGNOFF = signoff run signoff/fru.toml -j 4
 SIGNOFF_ARGS ?=
 
-.PHONY: src_2k sim_2k function_2k synth_2k arcs_1200 arrival_1200 swap_check_1200 check_r12 drop_map_compact south_edge floorplan_compact place_compact grt_compact final_compact signoff_compact handoff_compact update_handoff_compact picture_compact vt_mix_compact drop_map_1200 picture_1200 vt_mix_1200 leakage_1200 budget_1200 sim_1200 synth_1200 place_1200 final_1200 signoff_1200 handoff_1200 update_handoff_1200 eco_src eco_sim eco_synth eco_layout eco_signoff eco_paths eco_cases all sim model synth floorplan place equiv early throughput ci signoff final handoff update_handoff scan picture vt_mix drop_map clean FORCE
+.PHONY: src_2k sim_2k function_2k synth_2k south_edge_2k floorplan_2k place_2k grt_2k final_2k arcs_1200 arrival_1200 swap_check_1200 check_r12 drop_map_compact south_edge floorplan_compact place_compact grt_compact final_compact signoff_compact handoff_compact update_handoff_compact picture_compact vt_mix_compact drop_map_1200 picture_1200 vt_mix_1200 leakage_1200 budget_1200 sim_1200 synth_1200 place_1200 final_1200 signoff_1200 handoff_1200 update_handoff_1200 eco_src eco_sim eco_synth eco_layout eco_signoff eco_paths eco_cases all sim model synth floorplan place equiv early throughput ci signoff final handoff update_handoff scan picture vt_mix drop_map clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -601,6 +601,110 @@ $(K_SYNTH_DIR)/fru.v: $(K_SYNTH_DIR)/inputs.sha
 	cat $(K_SYNTH_DIR)/units.txt
 
 synth_2k: $(K_SYNTH_DIR)/fru.v
+
+# FLOOR PLAN AND PLACEMENT IN THE WIDE SITE
+K_FLOW_FILES := $(sort $(wildcard fru_2k/*.mk fru_2k/*.tcl fru_2k/*.txt)) fru_compact/pins.tcl
+K_FLOW_WORK := $(K_BUILD)/flow
+K_RESULTS := $(K_FLOW_WORK)/results/asap7/fru/base
+K_PLACED_DEF := $(K_RESULTS)/3_place.odb.def
+K_PLACED_NETLIST := $(K_RESULTS)/3_place.odb.v
+K_FINAL := $(K_BUILD)/final
+K_EDGE := fru_2k/south_edge.txt
+FLOW_2K = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=fru_2k/config.mk DESIGN_NICKNAME=fru FLOW_VARIANT=base WORK_HOME=$(K_FLOW_WORK) \
+  NUM_CORES=$(FLOW_CORES) OPENROAD_EXE=$(OPENROAD_EXE) SYNTH_NETLIST_FILES=$(K_SYNTH_DIR)/fru.v \
+  DONT_USE_CELLS='$(DONT_USE)' \
+  -o $(K_RESULTS)/1_2_yosys.v -o $(K_RESULTS)/1_2_yosys.sdc
+
+# The edge table is release 1.0's south edge moved east by 39.936 um (208 x 0.192 um, on the
+# tracks of both pin layers), taken from release 1.1's LEF, whose pins are 1.0's.
+$(K_BUILD)/south_edge.pass: $(K_EDGE) handoff/fru.lef flow/fru.pin_order scripts/south_edge_shift.py scripts/south_edge.py
+	mkdir -p $(@D)
+	python3 scripts/south_edge_shift.py handoff/fru.lef flow/fru.pin_order 39.936 > $(@D)/south_edge.txt
+	diff $(@D)/south_edge.txt $(K_EDGE)
+	touch $@
+
+south_edge_2k: $(K_BUILD)/south_edge.pass
+
+$(eval $(call content_stamp,$(K_BUILD)/flow.sha,$(K_SYNTH_DIR)/fru.v $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_SDC) $(FLOW_FILES) $(K_FLOW_FILES),$(PNR_VERSION) $(DONT_USE)))
+
+$(K_RESULTS)/2_floorplan.odb: $(K_BUILD)/flow.sha
+	rm -rf $(K_FLOW_WORK)
+	mkdir -p $(K_RESULTS)
+	cp $(K_SYNTH_DIR)/fru.v $(K_RESULTS)/1_2_yosys.v
+	cp $(FLOW_SDC) $(K_RESULTS)/1_2_yosys.sdc
+	$(FLOW_2K) floorplan
+
+floorplan_2k: $(K_RESULTS)/2_floorplan.odb
+
+$(K_RESULTS)/3_place.odb: $(K_RESULTS)/2_floorplan.odb
+	$(FLOW_2K) place
+
+$(K_PLACED_DEF) $(K_PLACED_NETLIST) &: $(K_RESULTS)/3_place.odb
+	$(FLOW_2K) 3_place.odb.def 3_place.odb.v
+
+$(eval $(call content_stamp,$(K_BUILD)/place_checks.sha,$(K_PLACED_DEF) $(FUNC_SDC) $(SHIFT_SDC) .ci/flow_checks.tcl,))
+
+$(K_BUILD)/place.pass: $(K_BUILD)/place_checks.sha
+	for sdc in $(FUNC_SDC) $(SHIFT_SDC); do \
+	  PLACED_ODB=$(K_RESULTS)/3_place.odb MODE_SDC=$$sdc \
+	    $(PNR_RUN) -log $(K_BUILD)/flow_checks_$$(basename $$sdc .sdc).log .ci/flow_checks.tcl; \
+	done
+	touch $@
+
+place_2k: $(K_BUILD)/place.pass
+
+$(eval $(call content_stamp,$(K_BUILD)/equiv.sha,$(K_PLACED_NETLIST) $(K_RTL_FILES) tools/equiv.tcl tools/tools.mk,$(EQUIV_VERSION)))
+
+$(K_BUILD)/equiv.pass: $(K_BUILD)/equiv.sha
+	$(call prove_equal,$(K_BUILD)/equiv,$(K_PLACED_NETLIST),$(K_SYNTH_DIR)/stages,$(K_RTL_FILES))
+	touch $@
+
+$(eval $(call content_stamp,$(K_BUILD)/early.sha,$(K_PLACED_DEF) $(FUNC_SDC) $(SHIFT_SDC) $(K_DESIGN) signoff/fru_2k.toml signoff/fru_2k.limits.toml,))
+
+$(K_BUILD)/early.pass: $(K_BUILD)/early.sha $(K_SRC)/applied
+	$(SIGNOFF_2K) --early $(K_PLACED_DEF) --out $(K_BUILD)/early
+	touch $@
+
+$(eval $(call content_stamp,$(K_BUILD)/floorplan_check.sha,$(K_PLACED_DEF) scripts/check_floorplan.tcl $(FLOW_FILES) $(K_FLOW_FILES),))
+
+$(K_BUILD)/floorplan_check.pass: $(K_BUILD)/floorplan_check.sha
+	SPARE_LIST=none $(FLOW_2K) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+	touch $@
+
+# Fill of each zone at placement.
+$(K_BUILD)/zones.txt: $(K_PLACED_DEF) scripts/zone_fill.py
+	python3 scripts/zone_fill.py $(K_PLACED_DEF) "wide window, placed" > $@
+	cat $@
+
+# GLOBAL ROUTE IN THE WIDE SITE
+# A layout is judged here, before detailed routing: the fill of each zone, the congestion and the
+# worst paths by endpoint class beside F4's, and the placed drop estimate beside F4's.
+$(K_RESULTS)/5_1_grt.odb: $(K_RESULTS)/3_place.odb
+	$(FLOW_2K) grt
+
+$(K_BUILD)/judge/classes.txt: $(K_RESULTS)/5_1_grt.odb scripts/timing_classes.tcl
+	$(call timing_classes,$(FLOW_2K),$(K_RESULTS)/5_1_grt.odb,global_routing,1,$(FUNC_SDC),$@)
+
+$(K_BUILD)/judge/ir_2k.txt: $(K_RESULTS)/3_place.odb scripts/ir_estimate.tcl
+	$(call ir_estimate,ESTIMATE_MACRO_LIBERTY=1 $(FLOW_2K),$<,$@)
+
+$(K_BUILD)/judge/ir_f4.txt: $(FLOW_RESULTS)/3_place.odb scripts/ir_estimate.tcl
+	$(call ir_estimate,ESTIMATE_MACRO_LIBERTY=1 $(FLOW),$<,$@)
+
+# F4's figures at the same stage are the compact's judge files (make grt_compact).
+grt_2k: $(K_BUILD)/judge/classes.txt $(K_BUILD)/zones.txt $(K_BUILD)/judge/ir_2k.txt $(K_BUILD)/judge/ir_f4.txt
+
+# ROUTED LAYOUT IN THE WIDE SITE
+$(K_RESULTS)/6_final.odb: $(K_RESULTS)/3_place.odb
+	$(FLOW_2K) finish
+
+$(K_FINAL)/fru.def $(K_FINAL)/fru.gds &: $(K_RESULTS)/6_final.odb
+	mkdir -p $(K_FINAL)
+	cp $(K_RESULTS)/6_final.def $(K_FINAL)/fru.def
+	cp $(K_RESULTS)/6_final.gds $(K_FINAL)/fru.gds
+
+final_2k: $(K_FINAL)/fru.def $(K_FINAL)/fru.gds
 
 # CONTINUOUS INTEGRATION
 $(eval $(call content_stamp,$(BUILD)/function.sha,design.json $(RTL_FILES) $(BENCH_FILES) $(MODEL_FILES) signoff/fru.toml signoff/fru.limits.toml,))

@@ -359,14 +359,18 @@ check utilization_placed {
 }
 
 # WINDOW SRAMS
+# A derivative with two window SRAMs a bank gives their pin sides, west to east, as
+# FLOORPLAN_WINDOW_SIDES. The block gives none.
+set window_sides [expr {[info exists ::env(FLOORPLAN_WINDOW_SIDES)] ? $::env(FLOORPLAN_WINDOW_SIDES) : {east east west west}}]
+set queue_sides [expr {[info exists ::env(FLOORPLAN_QUEUE_SIDES)] ? $::env(FLOORPLAN_QUEUE_SIDES) : {west east west east}}]
+
 check window_srams {
-  if {[llength $windows] != 4} {
-    error "[llength $windows] instances of fakeram_256x128, 4 expected"
+  if {[llength $windows] != [llength $window_sides]} {
+    error "[llength $windows] instances of fakeram_256x128, [llength $window_sides] expected"
   }
   set faults {}
-  set expected {east east west west}
   set previous [$core xMin]
-  foreach inst $windows side $expected index {0 1 2 3} {
+  foreach inst $windows side $window_sides index [lsearch -all $window_sides *] {
     set box [$inst getBBox]
     set found [pin_side $inst]
     if {$found ne $side} {
@@ -390,7 +394,7 @@ check window_srams {
     }
   }
   list [expr {[llength $faults] == 0}] \
-    [expr {[llength $faults] ? [join $faults {, }] : "W0 and W1 face east, W2 and W3 west, all flush north, pins on M4 tracks between M5 tracks"}]
+    [expr {[llength $faults] ? [join $faults {, }] : "window SRAMs face $window_sides from west to east, all flush north, pins on M4 tracks between M5 tracks"}]
 }
 
 # EGRESS QUEUE MACROS
@@ -399,10 +403,11 @@ check queue_macros {
     error "[llength $queues] instances of fakeregfile_128x64, 4 expected"
   }
   set faults {}
-  set left [[lindex $windows 1] getBBox]
-  set right [[lindex $windows 2] getBBox]
+  set middle [expr {[llength $windows] / 2}]
+  set left [[lindex $windows [expr {$middle - 1}]] getBBox]
+  set right [[lindex $windows $middle] getBBox]
   set previous [$left xMax]
-  foreach inst $queues side {west east west east} {
+  foreach inst $queues side $queue_sides {
     set box [$inst getBBox]
     if {[pin_side $inst] ne $side} {
       lappend faults "[$inst getName] pins face [pin_side $inst], not $side"
@@ -422,7 +427,7 @@ check queue_macros {
     }
   }
   list [expr {[llength $faults] == 0}] \
-    [expr {[llength $faults] ? [join $faults {, }] : "4 queue macros in two pairs between W1 and W2 in the south half, pins outward on M4 tracks between M5 tracks"}]
+    [expr {[llength $faults] ? [join $faults {, }] : "4 queue macros facing $queue_sides between the central window SRAMs in the south half, on M4 tracks between M5 tracks"}]
 }
 
 # KEEP-OUTS
@@ -462,7 +467,7 @@ check keepouts {
   }
   list [expr {[llength $faults] == 0}] \
     [expr {[llength $faults] ? "[llength $faults] faults, first [lrange $faults 0 2]" : \
-      "no row or cell within [um $halo_x] x [um $halo_y] um of the 8 macros, no row under 14 um"}]
+      "no row or cell within [um $halo_x] x [um $halo_y] um of the [llength [concat $windows $queues]] macros, no row under 14 um"}]
 }
 
 # Room for five hold buffers on every signal pin, within 10 um of the keep-out.
@@ -721,11 +726,12 @@ check region {
   }
   set share [expr {100.0 * ($x1 - $x0) * double($y1 - $y0) / $dbu / $dbu / $core_area}]
   set region_share [expr {100.0 * ([$region xMax] - [$region xMin]) * double([$region yMax] - [$region yMin]) / $dbu / $dbu / $core_area}]
-  set left [[lindex $windows 1] getBBox]
-  set right [[lindex $windows 2] getBBox]
+  set middle [expr {[llength $windows] / 2}]
+  set left [[lindex $windows [expr {$middle - 1}]] getBBox]
+  set right [[lindex $windows $middle] getBBox]
   set central [expr {[$region xMin] >= [$left xMax] && [$region xMax] <= [$right xMin]}]
   list [expr {$missing == 0 && $outside == 0 && $share <= 25.0 && $central}] \
-    [format "%d file and lane adder cells, bounding box %.1f x %.1f um = %.1f%% of the core (at most 25%%), region %.1f%%, %d outside it, %d not in its group, between W1 and W2: %s" \
+    [format "%d file and lane adder cells, bounding box %.1f x %.1f um = %.1f%% of the core (at most 25%%), region %.1f%%, %d outside it, %d not in its group, between the central window SRAMs: %s" \
       $matched [expr {($x1 - $x0) / double($dbu)}] [expr {($y1 - $y0) / double($dbu)}] $share $region_share \
       $outside $missing [expr {$central ? "yes" : "no"}]]
 }

@@ -28,7 +28,7 @@ proc endpoint_class {start end} {
   if {[string match u_counters* $start]} {
     return counter_readout
   }
-  if {[regexp {^u_window\.g_bank\[\d\]\.u_bank\.u_ram\.u_sram/} $end]} {
+  if {[regexp {^u_window\.g_bank\[\d\]\.u_bank\.u_ram\.u_sram(_[ab])?/} $end]} {
     return window_macro_inputs
   }
   if {[regexp {^u_egress\d\.u_queue\.u_(low|high)/} $end]} {

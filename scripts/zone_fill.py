@@ -92,21 +92,36 @@ def main():
     rows, cells, macros, regions = read_def(path, sizes)
     windows = sorted(macros[WINDOW])
     queues = sorted(macros[QUEUE])
-    if len(windows) != 4 or len(queues) != 4 or "file_region" not in regions or not rows or not cells:
+    if len(windows) not in (4, 8) or len(queues) != 4 or "file_region" not in regions or not rows or not cells:
         sys.exit(f"zone_fill: cannot read {path}: {len(windows)} window SRAMs, {len(queues)} queue macros, "
                  f"regions {sorted(regions)}, {len(rows)} rows, {len(cells)} cells")
     core = (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[3] for r in rows))
     region = regions["file_region"]
     band_top = min(w[1] for w in windows)
-    zones = [
-        ("bank zone W0 (outer west)", (windows[0][2], band_top, windows[1][0], core[3])),
-        ("bank zone W1 (inner west)", (windows[1][2], band_top, region[0], core[3])),
-        ("file region", (region[0], region[1], region[2], core[3])),
-        ("bank zone W2 (inner east)", (region[2], band_top, windows[2][0], core[3])),
-        ("bank zone W3 (outer east)", (windows[2][2], band_top, windows[3][0], core[3])),
-        ("queue channel", (region[0], band_top, region[2], region[1])),
-        ("south band", (core[0], core[1], core[2], band_top)),
-    ]
+    if len(windows) == 4:
+        zones = [
+            ("bank zone W0 (outer west)", (windows[0][2], band_top, windows[1][0], core[3])),
+            ("bank zone W1 (inner west)", (windows[1][2], band_top, region[0], core[3])),
+            ("file region", (region[0], region[1], region[2], core[3])),
+            ("bank zone W2 (inner east)", (region[2], band_top, windows[2][0], core[3])),
+            ("bank zone W3 (outer east)", (windows[2][2], band_top, windows[3][0], core[3])),
+            ("queue channel", (region[0], band_top, region[2], region[1])),
+            ("south band", (core[0], core[1], core[2], band_top)),
+        ]
+    else:
+        # Two window SRAMs a bank, facing each other across the bank's zone, and the
+        # centre column between the fourth and fifth. The gaps behind back-to-back
+        # macros have no rows.
+        zones = [(f"bank zone {bank} (W{bank}A to W{bank}B)",
+                  (windows[2 * bank][2], band_top, windows[2 * bank + 1][0], core[3])) for bank in range(4)]
+        zones = zones[:2] + [
+            ("file region", (windows[3][2], region[1], windows[4][0], core[3])),
+            ("queue column", (windows[3][2], band_top, windows[4][0], region[1])),
+        ] + zones[2:] + [
+            ("macro gaps", (windows[1][2], band_top, windows[2][0], core[3])),
+            ("macro gaps", (windows[5][2], band_top, windows[6][0], core[3])),
+            ("south band", (core[0], core[1], core[2], band_top)),
+        ]
     print(f"zone fill of {label}: cells by their centre over each zone's rows (fillers and decaps left out)")
     print(f"{'zone':28s} {'x0':>7s} {'x1':>7s} {'width':>6s} {'rows um2':>9s} {'cells um2':>9s} {'fill':>6s}")
     total_rows = total_cells = 0.0

@@ -1,0 +1,182 @@
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set halo [expr {round($::env(MACRO_ROWS_HALO_Y) * $dbu)}]
+
+proc boxes_of {block master_name} {
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return [lsort -integer -index 0 $boxes]
+}
+
+# REGION BOX
+# The centre column between the backs of W1B and W2A, clear of their halos,
+# from above the egress queue macros to the core top.
+set windows [boxes_of $block fakeram_256x128]
+set middle [expr {[llength $windows] / 2}]
+set margin [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
+set left [expr {[lindex $windows [expr {$middle - 1}] 2] + $margin}]
+set right [expr {[lindex $windows $middle 0] - $margin}]
+set bottom [$core yMin]
+foreach box [boxes_of $block fakeregfile_128x64] {
+  set bottom [expr {max($bottom, [lindex $box 3] + $halo)}]
+}
+set top [$core yMax]
+
+# MEMBERS
+# Every pattern must find cells, so that a change of names in synthesis
+# cannot leave the region empty or half filled.
+set members [dict create]
+set area 0
+foreach pattern $::env(REGION_INSTANCES) {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      if {![dict exists $members $inst]} {
+        dict set members $inst 1
+        set master [$inst getMaster]
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+      }
+      incr found
+    }
+  }
+  if {$found == 0} {
+    error "region: no instance matches $pattern"
+  }
+}
+
+# Other cells may enter the region, because clock and repair buffers join no
+# group and would otherwise be pushed out of the centre.
+set region [odb::dbRegion_create $block file_region]
+odb::dbBox_create $region $left $bottom $right $top
+$region setRegionType INCLUSIVE
+set group [odb::dbGroup_create $region file_group]
+foreach inst [dict keys $members] {
+  $group addInst $inst
+}
+
+set box_area [expr {double($right - $left) * ($top - $bottom)}]
+puts [format "region: %d instances, %.0f um2, in %.1f x %.1f um at (%.1f, %.1f), %.1f%% of the core, filled %.0f%%" \
+  [dict size $members] [expr {$area / $dbu / $dbu}] \
+  [expr {($right - $left) / double($dbu)}] [expr {($top - $bottom) / double($dbu)}] \
+  [expr {$left / double($dbu)}] [expr {$bottom / double($dbu)}] \
+  [expr {100.0 * $box_area / ([$core dx] * double([$core dy]))}] [expr {100.0 * $area / $box_area}]]
+
+# PORT REGIONS
+# Without them the placer slices the crossbar by bit along the south edge and
+# takes port registers up to 190 um from their pins (ingress 0 bits in the
+# east, ingress 3 bits in the west), so the port wires crowd the strip under
+# the queue macros. Each router port's registers are kept in a box over its own
+# pins, as deep as needed to fill it to about half, and never under the queue
+# macros' halo.
+set port_fill 0.5
+set row_height [[lindex [$block getRows] 0] getSite]
+set row_height [$row_height getHeight]
+set queue_bottom [$core yMax]
+foreach box [boxes_of $block fakeregfile_128x64] {
+  set queue_bottom [expr {min($queue_bottom, [lindex $box 1] - $halo)}]
+}
+
+proc cell_area {insts} {
+  set area 0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+  }
+  return $area
+}
+
+# The registers behind a port pin, through at most one gate: the sinks of an
+# input and the drivers of an output.
+proc port_registers {net direction} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set wanted [expr {$direction eq "INPUT" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
+    if {!$wanted} {
+      continue
+    }
+    if {[[$inst getMaster] isSequential]} {
+      lappend found $inst
+      continue
+    }
+    foreach next [$inst getITerms] {
+      set onward [expr {$direction eq "INPUT" ? [$next isOutputSignal] : [$next isInputSignal]}]
+      if {$onward && [$next getNet] ne "NULL" && [$next getNet] ne $net} {
+        foreach far [[$next getNet] getITerms] {
+          set far_wanted [expr {$direction eq "INPUT" ? [$far isInputSignal] : [$far isOutputSignal]}]
+          if {$far_wanted && [[[$far getInst] getMaster] isSequential]} {
+            lappend found [$far getInst]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+foreach port {in0 in1 out0 out1 in2 in3} {
+  set ports [get_ports -quiet "${port}_*"]
+  if {[llength $ports] != 130} {
+    error "region: port $port has [llength $ports] pins, 130 expected"
+  }
+  set x0 [$core xMax]
+  set x1 [$core xMin]
+  foreach port_object $ports {
+    set pin_box [[$block findBTerm [get_property $port_object name]] getBBox]
+    set x0 [expr {min($x0, [$pin_box xMin])}]
+    set x1 [expr {max($x1, [$pin_box xMax])}]
+  }
+  set x0 [expr {max($x0, [$core xMin])}]
+  set x1 [expr {min($x1, [$core xMax])}]
+
+  set members {}
+  foreach port_object $ports {
+    set bterm [$block findBTerm [get_property $port_object name]]
+    lappend members {*}[port_registers [$bterm getNet] [$bterm getIoType]]
+  }
+  set members [lsort -unique $members]
+  if {[llength $members] != 130} {
+    error "region: port $port has [llength $members] registers, 130 expected"
+  }
+  set registers [llength $members]
+
+  # An ingress port's box takes its whole unit, the skid FIFO included, so that
+  # the flits cross the block once, from the FIFO heads to the crossbar.
+  if {[string match in* $port]} {
+    set units [lsort -unique [lmap inst $members {regsub {\.[^.]*$} [$inst getName] {}}]]
+    if {[llength $units] != 1} {
+      error "region: the registers of port $port lie in [llength $units] units"
+    }
+    set unit [lindex $units 0]
+    foreach inst [$block getInsts] {
+      if {[string first "$unit." [$inst getName]] == 0} {
+        lappend members $inst
+      }
+    }
+    set members [lsort -unique $members]
+  }
+
+  set area [cell_area $members]
+  set rows [expr {int(ceil($area / $port_fill / ($x1 - $x0) / $row_height))}]
+  set top [expr {[$core yMin] + $rows * $row_height}]
+  set queues [boxes_of $block fakeregfile_128x64]
+  if {$x1 > [lindex $queues 0 0] - $halo && $x0 < [lindex $queues end 2] + $halo && $top > $queue_bottom} {
+    error "region: port $port needs [format %.1f [expr {($top - [$core yMin]) / double($dbu)}]] um under the queue macros"
+  }
+  set region [odb::dbRegion_create $block ${port}_region]
+  odb::dbBox_create $region $x0 [$core yMin] $x1 $top
+  $region setRegionType INCLUSIVE
+  set group [odb::dbGroup_create $region ${port}_group]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts [format "region: port %s, %d registers and %d cells in all in %.1f x %.1f um at (%.1f, %.1f)" $port $registers [llength $members] \
+    [expr {($x1 - $x0) / double($dbu)}] [expr {($top - [$core yMin]) / double($dbu)}] \
+    [expr {$x0 / double($dbu)}] [expr {[$core yMin] / double($dbu)}]]
+}
