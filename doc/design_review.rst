@@ -388,7 +388,7 @@ reviewed against release 1.2's records, scripts and settings before the budget r
 
 The same reading noted that the delay cells are barred by the block's list of cells not to use,
 which F4's, F4-E1's and C2's stamps hash, so the speed grade has its own list, and that G2 and G3
-must not share a build folder. The figure of 282 ps at SS given for 1.2's port registers is the
-latest register of its tree, a file entry flop, which is also its views' ``max_clock_tree_path``.
-The router port registers' own mean arrival in G2 is 200.5 ps at SS and 127.0 ps at FF
-(``scripts/port_arrival.tcl``), and PR-4 is held to those.
+must not share a build folder. Release 1.2's views give ``max_clock_tree_path`` as 281.9 ps at SS,
+which is the clock arrival at the latest register of its tree, a file entry's flop, and not at the
+port registers. The router port registers' own mean arrival in G2 is 200.5 ps at SS and 127.0 ps at
+FF (``scripts/port_arrival.tcl``), and PR-4 is held to those.
