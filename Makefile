@@ -41,7 +41,7 @@ FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 SIGNOFF = signoff run signoff/fru.toml -j 4
 SIGNOFF_ARGS ?=
 
-.PHONY: src_2k sim_2k function_2k synth_2k south_edge_2k floorplan_2k place_2k grt_2k final_2k arcs_1200 arrival_1200 swap_check_1200 check_r12 drop_map_compact south_edge floorplan_compact place_compact grt_compact final_compact signoff_compact handoff_compact update_handoff_compact picture_compact vt_mix_compact drop_map_1200 picture_1200 vt_mix_1200 leakage_1200 budget_1200 sim_1200 synth_1200 place_1200 final_1200 signoff_1200 handoff_1200 update_handoff_1200 eco_src eco_sim eco_synth eco_layout eco_signoff eco_paths eco_cases all sim model synth floorplan place equiv early throughput ci signoff final handoff update_handoff scan picture vt_mix drop_map clean FORCE
+.PHONY: signoff_2k handoff_2k update_handoff_2k picture_2k drop_map_2k vt_mix_2k capacity_r11 src_2k sim_2k function_2k synth_2k south_edge_2k floorplan_2k place_2k grt_2k final_2k arcs_1200 arrival_1200 swap_check_1200 check_r12 drop_map_compact south_edge floorplan_compact place_compact grt_compact final_compact signoff_compact handoff_compact update_handoff_compact picture_compact vt_mix_compact drop_map_1200 picture_1200 vt_mix_1200 leakage_1200 budget_1200 sim_1200 synth_1200 place_1200 final_1200 signoff_1200 handoff_1200 update_handoff_1200 eco_src eco_sim eco_synth eco_layout eco_signoff eco_paths eco_cases all sim model synth floorplan place equiv early throughput ci signoff final handoff update_handoff scan picture vt_mix drop_map clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -582,6 +582,23 @@ src_2k: $(K_SRC)/applied
 sim_2k: $(K_RTL_FILES) $(K_BENCH_FILES) $(MODEL_FILES)
 	$(call bench_runs,$(K_DESIGN),$(K_BUILD)/sim,$(K_RTL_FILES) $(MODEL_FILES) $(K_BENCH_FILES))
 
+# RELEASE 1.1 UNDER THE CAPACITY PHASE
+# The derivative's collide run against release 1.1's RTL, with the bench's window set to 1.1's
+# 1,024 slots and hash, gives the figure that the derivative's capacity is compared with. It is
+# not part of sign-off.
+K_R11 := $(K_BUILD)/capacity_r11
+
+$(K_BUILD)/capacity_r11.txt: $(ECO_RTL_FILES) $(MODEL_FILES) $(K_BENCH_FILES)
+	mkdir -p $(K_R11)
+	printf '%s\n' $(ECO_RTL_FILES) $(MODEL_FILES) $(K_BENCH_FILES) > $(K_R11)/files.f
+	$(call simulate,$(K_R11)/files.f,fru_tb) +test=collide +window_slots=1024 +period_ns=0.943 \
+	  > $(K_R11)/collide.log 2>&1 || { tail -20 $(K_R11)/collide.log; exit 1; }
+	tail -1 $(K_R11)/collide.log | grep -qx 'BENCH PASS' || { tail -20 $(K_R11)/collide.log; exit 1; }
+	grep -e '^FIGURE capacity_unmerged' -e '^capacity:' $(K_R11)/collide.log > $@
+	cat $@
+
+capacity_r11: $(K_BUILD)/capacity_r11.txt
+
 $(eval $(call content_stamp,$(K_BUILD)/function.sha,$(ECO_PATCHES) $(K_PATCHES) $(K_DESIGN) $(RTL_FILES) $(BENCH_FILES) $(MODEL_FILES) signoff/fru_2k.toml signoff/fru_2k.limits.toml,))
 
 $(K_BUILD)/function.pass: $(K_BUILD)/function.sha $(K_SRC)/applied
@@ -647,7 +664,7 @@ $(eval $(call content_stamp,$(K_BUILD)/place_checks.sha,$(K_PLACED_DEF) $(FUNC_S
 
 $(K_BUILD)/place.pass: $(K_BUILD)/place_checks.sha
 	for sdc in $(FUNC_SDC) $(SHIFT_SDC); do \
-	  PLACED_ODB=$(K_RESULTS)/3_place.odb MODE_SDC=$$sdc \
+	  PLACED_ODB=$(K_RESULTS)/3_place.odb MODE_SDC=$$sdc PLACED_MACROS=12 \
 	    $(PNR_RUN) -log $(K_BUILD)/flow_checks_$$(basename $$sdc .sdc).log .ci/flow_checks.tcl; \
 	done
 	touch $@
@@ -760,7 +777,9 @@ CI_STEPS := $(BUILD)/function.pass $(BUILD)/place.pass $(BUILD)/equiv.pass $(BUI
   $(G_BUILD)/function.pass $(G_BUILD)/place.pass $(G_BUILD)/equiv.pass $(G_BUILD)/early.pass \
   $(G_BUILD)/floorplan_check.pass $(G_BUILD)/cases_swap.txt $(G_BUILD)/cases_arcs.txt $(G_BUILD)/cases_arrival.txt \
   $(C_BUILD)/south_edge.pass $(C_BUILD)/function.pass $(C_BUILD)/place.pass $(C_BUILD)/equiv.pass \
-  $(C_BUILD)/early.pass $(C_BUILD)/floorplan_check.pass
+  $(C_BUILD)/early.pass $(C_BUILD)/floorplan_check.pass \
+  $(K_BUILD)/south_edge.pass $(K_BUILD)/function.pass $(K_BUILD)/place.pass $(K_BUILD)/equiv.pass \
+  $(K_BUILD)/early.pass $(K_BUILD)/floorplan_check.pass
 
 ci: tools-present $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
@@ -786,8 +805,8 @@ $(BUILD)/final_floorplan.pass: $(FLOW_RESULTS)/6_final.odb $(FLOORPLAN_CHECK)
 	  RUN_LOG_NAME_STEM=check_floorplan_final
 	touch $@
 
-# Release 1.0 (layout F4), release 1.1 (ECO 1 on F4), release 1.2 (the speed grade) and release
-# 1.3 (the compact derivative) are signed off one after the other.
+# Release 1.0 (layout F4), release 1.1 (ECO 1 on F4), the speed grade, release 1.3 (the compact
+# derivative) and release 1.5 (the wide-window derivative) are signed off one after the other.
 signoff: $(SYNTH_DIR)/fru.v $(FINAL_DIR)/fru.def $(FINAL_DIR)/fru.gds $(BUILD)/final_floorplan.pass
 	$(MAKE) --no-print-directory scan
 	$(MAKE) --no-print-directory sim
@@ -795,6 +814,7 @@ signoff: $(SYNTH_DIR)/fru.v $(FINAL_DIR)/fru.def $(FINAL_DIR)/fru.gds $(BUILD)/f
 	$(MAKE) --no-print-directory eco_signoff
 	$(MAKE) --no-print-directory signoff_1200
 	$(MAKE) --no-print-directory signoff_compact
+	$(MAKE) --no-print-directory signoff_2k
 
 # The project's own checks of the fixed layout, as for F4, then its sign-off.
 SIGNOFF_ECO = signoff run signoff/fru_eco1.toml -j 4
@@ -1321,3 +1341,148 @@ drop_map_compact: build/signoff/fru_compact/ir/VDD.voltage.csv scripts/drop_map.
 vt_mix_compact: $(C_FINAL)/fru.def scripts/vt_mix.py
 	python3 scripts/vt_mix.py $< > $(C_BUILD)/vt_mix.txt
 	cat $(C_BUILD)/vt_mix.txt
+
+# WIDE-WINDOW DERIVATIVE: CHECKS, SIGN-OFF AND HAND-OFF
+# The project's own checks of the derivative's routed layout, then its sign-off.
+$(K_BUILD)/final_floorplan.pass: $(K_RESULTS)/6_final.odb scripts/check_floorplan.tcl
+	CHECK_DESIGN=$(CURDIR)/$(K_RESULTS)/6_final.odb SPARE_LIST=$(CURDIR)/$(K_RESULTS)/spare_cells.txt \
+	  $(FLOW_2K) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_final \
+	  > $(K_BUILD)/final_floorplan.log 2>&1 || { tail -30 $(K_BUILD)/final_floorplan.log; exit 1; }
+	touch $@
+
+# The derivative's aspect and utilization bounds, each seen to fail just past it.
+$(K_BUILD)/cases.txt: $(K_RESULTS)/6_final.odb scripts/check_floorplan.tcl fru_2k/config.mk \
+  $(wildcard tests/cases/floorplan/*)
+	rm -rf $(K_BUILD)/cases
+	mkdir -p $(K_BUILD)/cases
+	OPENROAD_EXE=$(OPENROAD_EXE) tests/cases/floorplan/aspect_bounds.sh $(K_BUILD)/cases $(K_RESULTS)/6_final.odb \
+	  fru_2k/config.mk > $@.new 2>&1 || { cat $@.new; exit 1; }
+	OPENROAD_EXE=$(OPENROAD_EXE) tests/cases/floorplan/derivative_util.sh $(K_BUILD)/cases \
+	  $(K_RESULTS)/6_final.odb $(K_RESULTS)/1_2_yosys.v fru_2k/config.mk >> $@.new 2>&1 || { cat $@.new; exit 1; }
+	cat $@.new
+	mv $@.new $@
+
+$(K_BUILD)/zones_final.txt: $(K_FINAL)/fru.def scripts/zone_fill.py
+	python3 scripts/zone_fill.py $(K_FINAL)/fru.def "wide window, routed" > $@
+	cat $@
+
+signoff_2k: $(K_FINAL)/fru.def $(K_FINAL)/fru.gds $(K_BUILD)/final_floorplan.pass $(K_BUILD)/cases.txt
+	$(MAKE) --no-print-directory synth_2k
+	$(MAKE) --no-print-directory scan SCAN_NETLIST=$(K_RESULTS)/6_final.v SCAN_DIR=$(K_BUILD)/scan
+	$(MAKE) --no-print-directory sim_2k
+	$(MAKE) --no-print-directory handoff_2k
+	$(SIGNOFF_2K) $(SIGNOFF_2K_ARGS)
+
+# Hand-off views of the derivative, built as release 1.1's are, from its own layout, for
+# handoff/fru_2k/, with the edge table beside them. The cell keeps the name fru. The constraints
+# are the block's.
+K_HANDOFF_DIR := $(K_BUILD)/handoff
+K_HANDOFF_WORK := $(K_HANDOFF_DIR)/work
+K_HANDOFF_FILES := $(addprefix $(K_HANDOFF_DIR)/,$(COMMITTED_VIEWS) south_edge.txt $(LARGE_VIEWS))
+K_COMMITTED := handoff/fru_2k
+
+$(K_HANDOFF_WORK)/fru_%.lib: $(K_RESULTS)/6_final.odb $(HANDOFF_SDC) flow/handoff_lib.tcl
+	mkdir -p $(@D)
+	HANDOFF_CORNER=$* HANDOFF_SDC=$(abspath $(HANDOFF_SDC)) HANDOFF_LIB=$(abspath $@) \
+	  $(FLOW_2K) run RUN_SCRIPT=$(abspath flow/handoff_lib.tcl) RUN_LOG_NAME_STEM=handoff_$* \
+	  > $(K_HANDOFF_WORK)/lib_$*.log 2>&1 || { tail -20 $(K_HANDOFF_WORK)/lib_$*.log; exit 1; }
+	test -s $@
+
+$(K_HANDOFF_DIR)/fru_%.lib.gz: $(K_HANDOFF_WORK)/fru_%.lib
+	$(drop_generator_line) $< | gzip -n -9 > $@
+
+$(K_HANDOFF_WORK)/fru.lef: $(K_RESULTS)/6_final.odb flow/handoff_lef.tcl
+	mkdir -p $(@D)
+	HANDOFF_LEF=$(abspath $@) \
+	  $(FLOW_2K) run RUN_SCRIPT=$(abspath flow/handoff_lef.tcl) RUN_LOG_NAME_STEM=handoff_lef \
+	  > $(K_HANDOFF_WORK)/lef.log 2>&1 || { tail -20 $(K_HANDOFF_WORK)/lef.log; exit 1; }
+	test -s $@
+
+$(K_HANDOFF_DIR)/fru.lef: $(K_HANDOFF_WORK)/fru.lef
+	$(drop_generator_line) $< > $@
+
+$(K_HANDOFF_DIR)/fru.v: $(K_RESULTS)/6_final.odb
+	mkdir -p $(@D)
+	$(drop_generator_line) $(K_RESULTS)/6_final.v > $@
+
+$(K_HANDOFF_DIR)/fru.spef: $(K_RESULTS)/6_final.odb
+	mkdir -p $(@D)
+	cp $(K_RESULTS)/6_final.spef $@
+
+$(K_HANDOFF_DIR)/fru.gds: $(K_FINAL)/fru.gds scripts/gds_undate.py
+	mkdir -p $(@D)
+	python3 scripts/gds_undate.py $< $@
+
+$(K_HANDOFF_DIR)/spare_cells.txt: $(K_RESULTS)/6_final.odb
+	mkdir -p $(@D)
+	cp $(K_RESULTS)/spare_cells.txt $@
+
+$(K_HANDOFF_DIR)/SHA256SUMS: $(addprefix $(K_HANDOFF_DIR)/,$(LARGE_VIEWS))
+	cd $(@D) && sha256sum $(LARGE_VIEWS) > SHA256SUMS
+
+$(K_HANDOFF_DIR)/fru_func.sdc $(K_HANDOFF_DIR)/fru_shift.sdc: $(K_HANDOFF_DIR)/%: constraints/%
+	mkdir -p $(@D)
+	cp $< $@
+
+$(K_HANDOFF_DIR)/fru.pin_order: flow/fru.pin_order
+	mkdir -p $(@D)
+	cp $< $@
+
+$(K_HANDOFF_DIR)/south_edge.txt: $(K_EDGE)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(K_HANDOFF_WORK)/check.txt: $(K_HANDOFF_FILES) $(K_FINAL)/fru.def flow/handoff_check_lib.tcl flow/handoff_check.tcl
+	rm -f $@.new
+	for corner in $(HANDOFF_CORNERS); do \
+	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(K_HANDOFF_DIR) \
+	    sta -no_init -no_splash -exit flow/handoff_check_lib.tcl >> $@.new 2>&1 || { cat $@.new; exit 1; }; \
+	done
+	HANDOFF_DIR=$(K_HANDOFF_DIR) HANDOFF_DEF=$(K_FINAL)/fru.def HANDOFF_CORNERS='$(HANDOFF_CORNERS)' \
+	  tclsh flow/handoff_check.tcl >> $@.new 2>&1 || { cat $@.new; exit 1; }
+	cat $@.new
+	mv $@.new $@
+
+# The LEF's pins must stand where the edge table puts them, and the pin order must be 1.0's. The
+# fault cases move a pin, put one on the other layer or on the wrong edge, and change the order.
+$(K_HANDOFF_WORK)/pins.txt: $(K_HANDOFF_DIR)/fru.lef $(K_HANDOFF_DIR)/fru.pin_order $(K_EDGE) flow/fru.pin_order \
+  tests/cases/handoff/pins_equal.py tests/cases/handoff/pins_table.sh
+	tests/cases/handoff/pins_table.sh $(K_EDGE) $(K_HANDOFF_DIR)/fru.lef $(K_HANDOFF_DIR)/fru.pin_order \
+	  flow/fru.pin_order $(K_HANDOFF_WORK)/pins_table > $@.new 2>&1 || { cat $@.new; exit 1; }
+	cat $@.new
+	mv $@.new $@
+
+# The consumer test on the committed views of the derivative, at 943 ps, with the router's edge at
+# the table's positions.
+$(K_HANDOFF_WORK)/consumer.txt: $(addprefix $(K_COMMITTED)/,fru.lef fru_SS.lib.gz fru_FF.lib.gz fru.pin_order) \
+  $(K_EDGE) $(wildcard tests/cases/handoff/*)
+	mkdir -p $(@D)
+	OPENROAD_EXE=$(OPENROAD_EXE) tests/cases/handoff/run.sh $(K_COMMITTED)/fru.lef $(K_COMMITTED)/fru_SS.lib.gz \
+	  $(K_COMMITTED)/fru_FF.lib.gz $(K_COMMITTED)/fru.pin_order $(K_HANDOFF_WORK)/consumer 943 $(K_EDGE) > $@.new 2>&1 \
+	  || { cat $@.new; exit 1; }
+	cat $@.new
+	mv $@.new $@
+
+handoff_2k: $(K_HANDOFF_WORK)/check.txt $(K_HANDOFF_WORK)/consumer.txt $(K_HANDOFF_WORK)/pins.txt
+
+update_handoff_2k: $(K_HANDOFF_WORK)/check.txt
+	mkdir -p $(K_COMMITTED)
+	cp $(addprefix $(K_HANDOFF_DIR)/,$(COMMITTED_VIEWS) south_edge.txt) $(K_COMMITTED)/
+
+# doc/fru_2k_units.png, the derivative's placement coloured by unit, doc/fru_2k_layout.png,
+# its routed wires, and its Vt mix.
+picture_2k: $(K_FINAL)/fru.def scripts/unit_map.py scripts/layout_picture.tcl
+	python3 scripts/unit_map.py $(K_FINAL)/fru.def doc/fru_2k_units.png
+	mkdir -p $(K_BUILD)/picture
+	PICTURE_DEF=$(K_FINAL)/fru.def PICTURE_DIR=$(K_BUILD)/picture QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit scripts/layout_picture.tcl > $(K_BUILD)/picture.log 2>&1 \
+	  || { tail -20 $(K_BUILD)/picture.log; exit 1; }
+	cp $(K_BUILD)/picture/fru_layout.png doc/fru_2k_layout.png
+
+# The derivative's drop map, from the per-pin voltages of its last whole sign-off run.
+drop_map_2k: build/signoff/fru_2k/ir/VDD.voltage.csv scripts/drop_map.py
+	python3 scripts/drop_map.py $< power doc/fru_2k_ir_drop_vdd.png
+
+vt_mix_2k: $(K_FINAL)/fru.def scripts/vt_mix.py
+	python3 scripts/vt_mix.py $< > $(K_BUILD)/vt_mix.txt
+	cat $(K_BUILD)/vt_mix.txt

@@ -80,8 +80,10 @@ foreach first $macros {
     }
   }
 }
-if {[llength $macros] != 8} {
-  fault "[llength $macros] macros placed, 8 expected"
+# The wide-window derivative has eight window SRAMs, and gives its count.
+set expected_macros [expr {[info exists ::env(PLACED_MACROS)] ? $::env(PLACED_MACROS) : 8}]
+if {[llength $macros] != $expected_macros} {
+  fault "[llength $macros] macros placed, $expected_macros expected"
 }
 if {[catch {check_placement -verbose} message]} {
   fault "placement is not legal: $message"

@@ -17,13 +17,18 @@ export FOOTPRINT_TCL   = $(FRU_ROOT)/fru_compact/pins.tcl
 export SOUTH_EDGE_FILE = $(FRU_2K)/south_edge.txt
 
 # MACROS AND ZONES
-# Four bank zones of 26.6 um leave the centre column 75.15 um between W1B and W2A (doc/spec.rst).
+# Four bank zones of 26.6 um leave the centre column 75.15 um between W1B and W2A, and the file
+# region fills the column above the queue macros (doc/spec.rst). The unit regions of layouts K2 to
+# K9 are off (runs/fru2k-layout.rst).
 export MACRO_PLACEMENT_TCL  = $(FRU_2K)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(FRU_2K)/region.tcl
 export BANK_ZONE_WIDTH      = 26.6
 export WINDOW_BACK_GAP      = 0.864
 export QUEUE_BACK_GAP       = 0.864
 export QUEUE_CHANNEL_WIDTH  = 18.9
+export FILE_REGION_BOTTOM   = queues
+export FILE_REGION_UNITS    =
+export BANK_ZONE_UNITS      =
 
 # POWER GRID
 export PDN_TCL = $(FRU_2K)/pdn.tcl

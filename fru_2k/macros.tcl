@@ -49,11 +49,17 @@ proc put_macro {block name x y orientation} {
 }
 
 # WINDOW SRAMS
-# Two macros a bank, A for slot bit 8 = 0 and B for 1, found by name.
+# Two macros a bank, A for slot bit 8 = 0 and B for 1, found by their names
+# without escapes.
 set windows {}
 foreach bank {0 1 2 3} {
   foreach half {a b} {
-    set found [lsearch -all -inline -glob [instances_of $block fakeram_256x128] "*g_bank\\\[$bank\\\]*u_sram_$half"]
+    set found {}
+    foreach name [instances_of $block fakeram_256x128] {
+      if {[string match "*g_bank\\\[$bank\\\]*u_sram_$half" [string map {\\ {}} $name]]} {
+        lappend found $name
+      }
+    }
     if {[llength $found] != 1} {
       error "macros: [llength $found] window macros for bank $bank, half $half, 1 expected"
     }

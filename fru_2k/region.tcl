@@ -14,58 +14,9 @@ proc boxes_of {block master_name} {
   return [lsort -integer -index 0 $boxes]
 }
 
-# REGION BOX
-# The centre column between the backs of W1B and W2A, clear of their halos,
-# from above the egress queue macros to the core top.
 set windows [boxes_of $block fakeram_256x128]
 set middle [expr {[llength $windows] / 2}]
 set margin [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
-set left [expr {[lindex $windows [expr {$middle - 1}] 2] + $margin}]
-set right [expr {[lindex $windows $middle 0] - $margin}]
-set bottom [$core yMin]
-foreach box [boxes_of $block fakeregfile_128x64] {
-  set bottom [expr {max($bottom, [lindex $box 3] + $halo)}]
-}
-set top [$core yMax]
-
-# MEMBERS
-# Every pattern must find cells, so that a change of names in synthesis
-# cannot leave the region empty or half filled.
-set members [dict create]
-set area 0
-foreach pattern $::env(REGION_INSTANCES) {
-  set found 0
-  foreach inst [$block getInsts] {
-    if {[string match $pattern [$inst getName]]} {
-      if {![dict exists $members $inst]} {
-        dict set members $inst 1
-        set master [$inst getMaster]
-        set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
-      }
-      incr found
-    }
-  }
-  if {$found == 0} {
-    error "region: no instance matches $pattern"
-  }
-}
-
-# Other cells may enter the region, because clock and repair buffers join no
-# group and would otherwise be pushed out of the centre.
-set region [odb::dbRegion_create $block file_region]
-odb::dbBox_create $region $left $bottom $right $top
-$region setRegionType INCLUSIVE
-set group [odb::dbGroup_create $region file_group]
-foreach inst [dict keys $members] {
-  $group addInst $inst
-}
-
-set box_area [expr {double($right - $left) * ($top - $bottom)}]
-puts [format "region: %d instances, %.0f um2, in %.1f x %.1f um at (%.1f, %.1f), %.1f%% of the core, filled %.0f%%" \
-  [dict size $members] [expr {$area / $dbu / $dbu}] \
-  [expr {($right - $left) / double($dbu)}] [expr {($top - $bottom) / double($dbu)}] \
-  [expr {$left / double($dbu)}] [expr {$bottom / double($dbu)}] \
-  [expr {100.0 * $box_area / ([$core dx] * double([$core dy]))}] [expr {100.0 * $area / $box_area}]]
 
 # PORT REGIONS
 # Without them the placer slices the crossbar by bit along the south edge and
@@ -162,10 +113,16 @@ foreach port {in0 in1 out0 out1 in2 in3} {
     set members [lsort -unique $members]
   }
 
+  # The innermost ingress pins stand up to 1.5 um under the queue macros' halo,
+  # so an ingress box stops at the halo.
+  set queues [boxes_of $block fakeregfile_128x64]
+  if {[string match in* $port]} {
+    set x1 [expr {$x1 > [lindex $queues 0 0] - $halo && $x0 < [lindex $queues 0 0] ? [lindex $queues 0 0] - $halo : $x1}]
+    set x0 [expr {$x0 < [lindex $queues end 2] + $halo && $x1 > [lindex $queues end 2] ? [lindex $queues end 2] + $halo : $x0}]
+  }
   set area [cell_area $members]
   set rows [expr {int(ceil($area / $port_fill / ($x1 - $x0) / $row_height))}]
   set top [expr {[$core yMin] + $rows * $row_height}]
-  set queues [boxes_of $block fakeregfile_128x64]
   if {$x1 > [lindex $queues 0 0] - $halo && $x0 < [lindex $queues end 2] + $halo && $top > $queue_bottom} {
     error "region: port $port needs [format %.1f [expr {($top - [$core yMin]) / double($dbu)}]] um under the queue macros"
   }
@@ -180,3 +137,158 @@ foreach port {in0 in1 out0 out1 in2 in3} {
     [expr {($x1 - $x0) / double($dbu)}] [expr {($top - [$core yMin]) / double($dbu)}] \
     [expr {$x0 / double($dbu)}] [expr {[$core yMin] / double($dbu)}]]
 }
+
+proc unescaped {inst} {
+  return [string map {\\ {}} [$inst getName]]
+}
+
+proc make_region {block name box patterns excluded} {
+  set members {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} {
+      continue
+    }
+    set plain [unescaped $inst]
+    set wanted 0
+    foreach pattern $patterns {
+      if {[string match $pattern $plain]} {
+        set wanted 1
+        break
+      }
+    }
+    foreach pattern $excluded {
+      if {[string match $pattern $plain]} {
+        set wanted 0
+        break
+      }
+    }
+    if {$wanted} {
+      lappend members $inst
+    }
+  }
+  if {[llength $members] == 0} {
+    error "region: no cells for $name"
+  }
+  set region [odb::dbRegion_create $block ${name}_region]
+  odb::dbBox_create $region {*}$box
+  $region setRegionType INCLUSIVE
+  set group [odb::dbGroup_create $region ${name}_group]
+  set area 0.0
+  foreach inst $members {
+    $group addInst $inst
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  lassign $box x0 y0 x1 y1
+  puts [format "region: %s, %d cells, %.0f um2, in %.1f x %.1f um at (%.1f, %.1f)" $name [llength $members] \
+    [expr {$area / $dbu / $dbu}] [expr {($x1 - $x0) / double($dbu)}] [expr {($y1 - $y0) / double($dbu)}] \
+    [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}]]
+}
+
+# BANK REGIONS
+# A zone that keeps rows holds its bank's units (BANK_ZONE_UNITS). A zone too
+# narrow for rows holds only wires, and the units go into the south band
+# beneath it, as wide as the narrowest row with taps and up to the macros'
+# halo, clear of the port boxes. There the SRAM select takes both macros'
+# read words on short wires down the zone, and only its output crosses the
+# macros toward the file (layout K6, with the select beside the file, carried
+# both words across them).
+set row_minimum [expr {round(14.0 * $dbu)}]
+foreach bank {0 1 2 3} {
+  if {[string trim $::env(BANK_ZONE_UNITS)] eq ""} {
+    break
+  }
+  set x0 [expr {[lindex $windows [expr {2 * $bank}] 2] + $margin}]
+  set x1 [expr {[lindex $windows [expr {2 * $bank + 1}] 0] - $margin}]
+  set y0 [expr {[lindex $windows 0 1] - $halo}]
+  set y1 [$core yMax]
+  if {$x1 - $x0 < $row_minimum} {
+    set middle_x [expr {($x0 + $x1) / 2}]
+    set x0 [expr {$middle_x - $row_minimum / 2 - $margin}]
+    set x1 [expr {$middle_x + $row_minimum / 2 + $margin}]
+    set y1 $y0
+    set y0 [$core yMin]
+    foreach region [$block getRegions] {
+      set box [lindex [$region getBoundaries] 0]
+      if {[$box xMin] < $x1 && [$box xMax] > $x0} {
+        set y0 [expr {max($y0, [$box yMax])}]
+      }
+    }
+  }
+  set unit "u_window.g_bank\\\[$bank\\\].u_bank"
+  make_region $block bank$bank [list $x0 $y0 $x1 $y1] \
+    [lmap pattern $::env(BANK_ZONE_UNITS) {string map [list UNIT $unit] $pattern}] {}
+}
+
+# REGION BOX
+# The centre column between the backs of W1B and W2A, clear of their halos,
+# up to the core top. With FILE_REGION_BOTTOM = queues it starts above the
+# egress queue macros' halo, and with ports at the top of the port boxes
+# beneath the column, around the queue macros and their channels.
+set left [expr {[lindex $windows [expr {$middle - 1}] 2] + $margin}]
+set right [expr {[lindex $windows $middle 0] - $margin}]
+set bottom [$core yMin]
+switch $::env(FILE_REGION_BOTTOM) {
+  queues {
+    foreach box [boxes_of $block fakeregfile_128x64] {
+      set bottom [expr {max($bottom, [lindex $box 3] + $halo)}]
+    }
+  }
+  ports {
+    foreach region [$block getRegions] {
+      set box [lindex [$region getBoundaries] 0]
+      if {[$box xMin] < $right && [$box xMax] > $left} {
+        set bottom [expr {max($bottom, [$box yMax])}]
+      }
+    }
+  }
+  default {
+    error "region: FILE_REGION_BOTTOM is '$::env(FILE_REGION_BOTTOM)', queues or ports expected"
+  }
+}
+set top [$core yMax]
+
+# MEMBERS
+# Every pattern must find cells, so that a change of names in synthesis
+# cannot leave the region empty or half filled. The port registers already
+# stand in their boxes. The units that the file and
+# the egress queues serve join the file and lane adders here (FILE_REGION_UNITS):
+# in zones beside the file, the placer left whole units behind W1B or W2A
+# (layout K1), whose nets then crossed those macros.
+set members [dict create]
+set area 0
+foreach pattern [concat $::env(REGION_INSTANCES) [expr {[info exists ::env(FILE_REGION_UNITS)] ? $::env(FILE_REGION_UNITS) : ""}]] {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]] && ![[$inst getMaster] isBlock] && [$inst getGroup] eq "NULL"} {
+      if {![dict exists $members $inst]} {
+        dict set members $inst 1
+        set master [$inst getMaster]
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+      }
+      incr found
+    }
+  }
+  if {$found == 0} {
+    error "region: no instance matches $pattern"
+  }
+}
+
+# Other cells may enter the region, because clock and repair buffers join no
+# group and would otherwise be pushed out of the centre.
+set region [odb::dbRegion_create $block file_region]
+odb::dbBox_create $region $left $bottom $right $top
+$region setRegionType INCLUSIVE
+set group [odb::dbGroup_create $region file_group]
+foreach inst [dict keys $members] {
+  $group addInst $inst
+}
+
+set box_area [expr {double($right - $left) * ($top - $bottom)}]
+puts [format "region: %d instances, %.0f um2, in %.1f x %.1f um at (%.1f, %.1f), %.1f%% of the core, filled %.0f%%" \
+  [dict size $members] [expr {$area / $dbu / $dbu}] \
+  [expr {($right - $left) / double($dbu)}] [expr {($top - $bottom) / double($dbu)}] \
+  [expr {$left / double($dbu)}] [expr {$bottom / double($dbu)}] \
+  [expr {100.0 * $box_area / ([$core dx] * double([$core dy]))}] [expr {100.0 * $area / $box_area}]]
+

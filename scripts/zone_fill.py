@@ -115,8 +115,7 @@ def main():
         zones = [(f"bank zone {bank} (W{bank}A to W{bank}B)",
                   (windows[2 * bank][2], band_top, windows[2 * bank + 1][0], core[3])) for bank in range(4)]
         zones = zones[:2] + [
-            ("file region", (windows[3][2], region[1], windows[4][0], core[3])),
-            ("queue column", (windows[3][2], band_top, windows[4][0], region[1])),
+            ("centre column", (windows[3][2], band_top, windows[4][0], core[3])),
         ] + zones[2:] + [
             ("macro gaps", (windows[1][2], band_top, windows[2][0], core[3])),
             ("macro gaps", (windows[5][2], band_top, windows[6][0], core[3])),
