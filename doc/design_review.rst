@@ -392,3 +392,63 @@ must not share a build folder. Release 1.2's views give ``max_clock_tree_path`` 
 which is the clock arrival at the latest register of its tree, a file entry's flop, and not at the
 port registers. The router port registers' own mean arrival in G2 is 200.5 ps at SS and 127.0 ps at
 FF (``scripts/port_arrival.tcl``), and PR-4 is held to those.
+
+Wide-window derivative review
+-----------------------------
+
+The plan for release 1.5, a derivative with 2,048 window slots in eight window SRAMs in a wider
+site, was reviewed against release 1.1's RTL, F4's layout and the kit's macro views before design
+work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 8 30 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - WW-1 Queue column against the inner window macros
+     - With F4's 28.3 um zones and four more macro widths, the centre column is 56.9 um. The queue
+       column is 61.0 um at y 12.96 to 46.56 um, while the window macros reach down to 26.16 um, so
+       Q0 overlaps W1B and Q3 overlaps W2A by 2.0 x 20.4 um.
+     - high
+     - Site widened to 321.408 x 112.32 um, centre column at least 75 um, zones about 26.6 um,
+       back-to-back window macros 0.864 um apart. Each egress queue's pair faces its own channel,
+       since the outer macros' pins facing W1B and W2A would have had no rows.
+     - flow checks and floor plan check on K1's placement (macros legal, window and queue pin
+       sides, keep-outs, rows of at least 14 um); *FRU block specification*, section
+       "Wide-window floorplan"
+   * - WW-2 Macro clock power without enable
+     - The window macro's view charges 1.345 pJ on every clock edge whatever ``ce_in`` does,
+       2.85 mW a macro at 943 ps, so eight free-running macros draw about 72.5 mW of macro power.
+     - medium
+     - A clock gate a window macro, enabled on its read, write-back, clear and walk; the placed
+       drop estimate adds the macros' Liberty power.
+     - the RTL (``u_gate_a``, ``u_gate_b``) and its assertion; the placed drop estimate of K1.
+       Sign-off's power and IR checks are not run: the derivative has no routed layout
+   * - WW-3 An 8-bit slot in the crossbar
+     - Atom 1,024 (bank 0, slot 256) would reach B0 as slot 0, atom 0's slot, and leave unmerged;
+       a fold of the upper bits can move the bank bits under hash select 1.
+     - medium
+     - The 9-bit slot is carried through the crossbar and bank queues; hash select 1 keeps 1.1's
+       bank bits.
+     - the capacity phase (0 of 8,192 unmerged; 4,096 on 1.1's RTL by ``make capacity_r11``) and
+       the index bit 10 case of the collide run, under both hash selects with egress ports checked
+   * - WW-4 A thirteenth bench run
+     - The bench already has twelve runs, sign-off's most, and a capacity phase folded into
+       deliberate collisions would count them.
+     - medium
+     - The capacity phase is the last phase of the collide run, after a reset, and its figure
+       counts that phase alone.
+     - sign-off's bench check of ``fru_2k`` with the goal on ``bench_capacity_unmerged`` (CI)
+   * - WW-5 East-west nets over W1B and W2A
+     - Over a window macro only M6 runs east and west, and W1B and W2A carry two banks' nets to
+       the file, about 1,000, on about 1,200 tracks.
+     - medium
+     - K1 judged at global route before any routing. It overflowed: about 2,700 nets cross each
+       edge of the centre column against about 2,400 tracks, because the crossbar's heads and the
+       misplaced units add to the banks' nets. Eight more layouts did not close it. Open.
+     - run record *Wide-window layouts K1 to K9* (``scripts/crossing_nets.py``, the router's
+       congestion report)

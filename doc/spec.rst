@@ -618,6 +618,84 @@ Reset                           A reset of the block alone in mid-traffic with a
 
 The twelve runs of release 1.1's bench are kept with the window at 2,048 slots.
 
+Wide-window floorplan
+~~~~~~~~~~~~~~~~~~~~~
+
+The site is 321.408 x 112.32 um (36,101 um2). The core is 317.088 x 108.0 um at (2.16, 2.16), 2.94:1,
+on the block's 0.432 x 2.16 um grid. The synthesized netlist (6,706 um2 of cells by the floor
+plan check) and the twelve macros (12,360 um2) fill 55.7% of it. The 2.2:1 and 52% of requirement 7 belong to the 1.0 outline,
+so the floor plan check takes the derivative's own bounds from ``fru_2k/config.mk``: aspect 2.90 to
+3.00, 52 to 60% at the start and at most 72% placed, each with a fault case
+(``tests/cases/floorplan/aspect_bounds.sh`` and ``derivative_util.sh``).
+
+The eight window SRAMs stand flush with the north edge, W<b>A with its pins east and W<b>B with
+its pins west, so each bank's two macros face each other across the bank's zone. Banks 0 and 1
+are laid out from the core's west edge and banks 2 and 3 from its east edge, and the backs of W0B
+and W1A, and of W2B and W3A, keep a gap of 0.864 um, which the moves onto the M4 and M5 tracks
+cannot close. ``fru_2k/macros.tcl`` finds the macros by name and places them from the settings
+below.
+
+======================= =============== ==============================================
+Item                    x (um)          Note
+======================= =============== ==============================================
+W0A, zone 0, W0B        2.19 to 62.20   zone 26.57 um
+W1A, zone 1, W1B        63.06 to 123.06 zone 26.57 um
+Centre column           123.06 to 198.18 75.15 um
+W2A, zone 2, W2B        198.18 to 258.23 zone 26.62 um
+W3A, zone 3, W3B        259.14 to 319.19 zone 26.62 um
+Queue macros            124.65 to 196.74 at y 12.96 to 46.56
+File region             125.06 to 196.18 at y 48.56 to 110.16, 12.8% of the core
+======================= =============== ==============================================
+
+The queue column is F4's four macros and 18.9 um channel width, arranged differently. Facing
+outward, as on the block, the outer macros' pins would face the backs of W1B and W2A across about
+5 um, where rows under 14 um get no taps and are dropped. Each egress queue's two macros therefore
+face each other across a channel of their own above the port's pins (egress 0 west), and the pairs
+stand back to back in the middle with the same 0.864 um gap. The column takes 73.83 um of the 75.15.
+
+The width budget against the plan:
+
+======================= ============ ============
+Item                    Plan (um)    K1 (um)
+======================= ============ ============
+Window SRAMs            8 x 16.72    8 x 16.72
+Back-to-back gaps       small        2 x 0.864
+Bank zones              about 26.6   26.57, 26.62
+Centre column           at least 75  75.15
+Queue column            61           73.83
+======================= ============ ============
+
+The south edge is release 1.0's, moved east by 39.936 um (208 x 0.192 um, on the tracks of both
+pin layers). ``scripts/south_edge_shift.py`` writes the table ``fru_2k/south_edge.txt`` from release
+1.1's LEF, whose pins are 1.0's, and the pin order, and ``make south_edge_2k`` checks that the
+committed table is what it gives. The flow places the pins from the table (``fru_compact/pins.tcl``).
+
+============================== ========================
+Pins                           x of pin centre (um)
+============================== ========================
+in0 and in1 (260)              48.492 to 123.088
+out0 and out1 (260)            123.372 to 197.968
+in2 and in3 (260)              198.252 to 272.848
+============================== ========================
+
+The egress pins lie under the centre column and its queue column. The north pins stay about the
+core's centre and over each chain's eighth of the core.
+
+The grid follows the block's rule, derived from these places: M5 strap pairs at 8.928 um from
+2.16 um, two pairs in each bank zone and each queue channel, one 2.6 to 5.2 um from every window
+pin edge and none in a macro halo; M6 and M7 as the block; M8 at 10.8 um as the compact; M9 at the
+block's 21.6 um, fifteen pairs a rail centred over the core. The placed drop estimate adds the
+macros' own Liberty power to their estimates (``ESTIMATE_MACRO_LIBERTY``), because sign-off adds
+both. On K1's placement it reads 51.9 mV on VDD and 51.0 mV on VSS, below F4's 54.1 and 52.5 mV by
+the same estimate.
+
+This floorplan does not route. Global routing of K1 ends with 19,098 tracks of overflow, over W1B
+and W2A and in the south band beside them, where about 2,700 nets must cross each edge of the
+centre column on about 2,400 tracks. Eight other layouts moved the bank logic, the crossbar and the
+egress units between the zones and the column and narrowed the zones to 18.3 and 10.8 um, and all
+overflowed more. The run record *Wide-window layouts K1 to K9* gives the figures and the causes.
+The derivative has no routed layout yet.
+
 Spare cells
 -----------
 

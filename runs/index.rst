@@ -71,6 +71,15 @@ SO23   Record of G9 (whole run)        +26.3     0        +12.4   -            0
 R2     G9 and G2 rebuilt, clean clone  +25.0     0        +13.0   4 edges      0      -            fru1200-power.rst
 SO24   Release run of G9, locked       +26.3     0        +12.4   -            0      8,407        fru1200-power.rst
 SO25   ``make signoff`` of 1.4, clean  +26.3     0        +12.4   4 edges      0      8,407        fru1200-power.rst
+K1     Global route, stopped           -104      -        -       126,652 trk  -      -            fru2k-layout.rst
+K2     Global route, stopped           -602      -        -       319,497 trk  -      -            fru2k-layout.rst
+K3     Global route, stopped           -877      -        -       221,152 trk  -      -            fru2k-layout.rst
+K4     Global route, stopped           -1,062    -        -       239,555 trk  -      -            fru2k-layout.rst
+K5     Global route, stopped           -581      -        -       384,552 trk  -      -            fru2k-layout.rst
+K6     Global route, stopped           -113      -        -       128,514 trk  -      -            fru2k-layout.rst
+K7     Global route, stopped           -515      -        -       201,673 trk  -      -            fru2k-layout.rst
+K8     Global route, stopped           -373      -        -       131,630 trk  -      -            fru2k-layout.rst
+K9     Global route, stopped           -744      -        -       192,148 trk  -      -            fru2k-layout.rst
 ====== =============================== ========= ======== ======= ============ ====== ============ ==========================
 
 R8, SO1, F1, SO2, SO3, F2, SO4, HM1, F3, SO5, X3, F4, SO6, SO7 and SO8 give sign-off's slack on the
@@ -136,3 +145,10 @@ file entries, 1,346 at 16 (the sign-off bench) and 1,373 at 24, against at least
 Verilator. T2 is the same target run in the project's simulator through ``tools.mk``: 1,313 at 8 and
 1,327 at 24. The two simulators draw different random sequences from the same seed, so the figures
 differ by up to 3%.
+
+K1 to K9 are the wide-window derivative's layouts, each stopped by the global router at its end
+(``GRT-0116``), so none has a detailed route, extraction or sign-off run. Their setup figure is the
+flow's own after the clock tree and its repair, with estimated wires, and their overflow is in
+tracks over capacity after the first global route, not in edges: the router of these runs reports
+tracks (K1: 126,652 tracks on 48,343 edges). The record gives each layout's overflow at the router's
+end as well (K1: 19,098).
