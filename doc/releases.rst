@@ -8,6 +8,33 @@ release 1.1's function from the same patched sources. Run names refer to the run
 ``runs/index.rst``, and the README gives the current products, the open items and the known
 weaknesses.
 
+Release 1.5, in progress
+------------------------
+
+Release 1.5 is to be the wide-window derivative ``fru_2k``: release 1.1's function, ports and
+clock with a 2,048-slot window in eight window SRAMs, in a 321.408 x 112.32 um site (*FRU block
+specification*, sections "Wide-window derivative (release 1.5)" and "Wide-window floorplan"). It is
+not released and not signed off.
+
+What stands on main:
+
+* The RTL patch, the bench patch and the reference model at 2,048 slots. The derivative's lock,
+  design and bench checks pass in CI, with 1,392 partials per 1,000 cycles, a latency of 10 cycles
+  and 0 of 8,192 partials unmerged in the capacity phase; the same phase on release 1.1's RTL
+  leaves 4,096 unmerged (``make capacity_r11``). Its mutants (30 of 30 killed) and coverage pass.
+* Synthesis (40,024 cells, 12,159 flops, 90 clock gates), the edge table, placement with the flow
+  checks, the equivalence check of the placed netlist, the early sign-off and the floor plan check,
+  all in CI.
+* Layouts K1 to K9, none of which routes. Each stops at the global router's end with overflow
+  over W1B and W2A and in the south band beneath them (best K1, 19,098 tracks). The record
+  *Wide-window layouts K1 to K9* gives the crossing counts and the cause.
+
+Not done: detailed routing, extraction, the derivative's sign-off runs, its views in
+``handoff/fru_2k/`` and the clean-clone ``make signoff`` of all five configurations. ``make
+signoff`` ends with the derivative's target, so it fails there until a layout routes. The next
+layout needs less traffic across the centre column's edges or more tracks there, which changes the
+plan's floorplan or RTL and needs the review that the plan had (finding WW-5).
+
 Release 1.4
 -----------
 
