@@ -179,7 +179,7 @@ SO25 is ``make signoff ECO_SIGNOFF_ARGS=--release SIGNOFF_1200_ARGS=--release
 SIGNOFF_COMPACT_ARGS=--release`` from a clean clone of 455ce41 with an empty HOME, started beside
 SO24. It rebuilt F4, F4-E1 and G9 with the same DEFs as the working tree (SHA-256 900ba8b4...,
 79e414cf... and 90dd5641...). F4 ended in ``SIGNOFF PASS`` with 28 checks passed and F4-E1 as a
-release with 30. The clone stood in a folder with no ``../shared``, so their lock checks had nothing
+release with 30. The clone stood with no locked limits beside it, so their lock checks had nothing
 to compare (N/A). A link to the locked files was then put beside the clone, and ``signoff run
 --only lock`` of both configurations there passed 3 of 3; the speed grade's and the compact's
 release runs in the clone compared the lock themselves.
