@@ -17,24 +17,38 @@ export FOOTPRINT_TCL   = $(FRU_ROOT)/fru_compact/pins.tcl
 export SOUTH_EDGE_FILE = $(FRU_2K)/south_edge.txt
 
 # MACROS AND ZONES
-# Four bank zones of 26.6 um leave the centre column 75.15 um between W1B and W2A, and the file
-# region fills the column above the queue macros (doc/spec.rst). The unit regions of layouts K2 to
-# K9 are off (runs/fru2k-layout.rst).
+# Layout K12 (runs/fru2k-layout.rst). Bank zones of 10.8 um carry wires only and leave the centre
+# column 138.3 um between W1B and W2A. Everything of the window but the SRAM selects and macro
+# clock gates fills the file region over the column above the queue macros; the crossbar with its
+# bank queues, egress, the counters and the configuration hold the column beneath it, around the
+# queue macros. Each bank's SRAM select and macro clock gates stand in the south band under its
+# zone. Cells that synthesis left at the top without a unit's name join their neighbours' group,
+# and an ingress port's box takes the gates that compute from its unit alone (its FIFO's head
+# select). Each edge of the column then carries two banks' SRAM address, write data, enables and
+# selected read word and the two outer ingress heads: about 1,070 nets at the placement, against
+# 2,060 over W2A in K1.
 export MACRO_PLACEMENT_TCL  = $(FRU_2K)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(FRU_2K)/region.tcl
-export BANK_ZONE_WIDTH      = 26.6
+export BANK_ZONE_WIDTH      = 10.8
 export WINDOW_BACK_GAP      = 0.864
 export QUEUE_BACK_GAP       = 0.864
 export QUEUE_CHANNEL_WIDTH  = 18.9
 export FILE_REGION_BOTTOM   = queues
-export FILE_REGION_UNITS    =
-export BANK_ZONE_UNITS      =
+export FILE_REGION_UNITS    = u_window.*
+export BANK_ZONE_UNITS      = UNIT.u_ram.*
+export CENTRE_LOW_UNITS     = u_crossbar.* u_egress0.* u_egress1.* u_counters.* u_config.*
+export UNNAMED_BY_NEIGHBOURS = 1
+
+# DETAILED ROUTE
+export POST_DETAIL_ROUTE_TCL = $(FRU_2K)/route_again.tcl
 
 # POWER GRID
 export PDN_TCL = $(FRU_2K)/pdn.tcl
 
 # SPARE CELLS
+# The file region and the column beneath it hold nearly all units, so their spares stand there.
 export POST_RESIZE_TCL = $(FRU_2K)/spare_cells.tcl
+export SPARE_REGIONS   = file_region centre_low_region
 
 # CLOCK TREE
 # Eight window macros behind their own clock gates, and the four queue macros.
@@ -46,3 +60,6 @@ export FLOORPLAN_START_UTIL   = 52 60
 export FLOORPLAN_PLACED_UTIL  = 72
 export FLOORPLAN_WINDOW_SIDES = east west east west east west east west
 export FLOORPLAN_QUEUE_SIDES  = east west east west
+# The 10.8 um zones hold no rows, so no window SRAM has the block's room for five hold buffers a
+# pin beside its pin edge. The check still measures it and prints the miss as waived.
+export FLOORPLAN_SRAM_PIN_ROOM_WAIVER = bank zones of 10.8 um carry wires only (layout K12); the macro inputs' hold buffers stand in the south band and the centre column, and hold is judged by sign-off

@@ -8,8 +8,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-# M5 strap pairs at 8.928 um from 2.16 um put two pairs into each bank zone and each queue channel,
-# one 2.6 to 5.2 um from every window pin edge, and none into a macro halo (doc/spec.rst).
+# M5 strap pairs at 8.928 um from 2.16 um. In layout K1's floorplan they put two pairs into each
+# bank zone and each queue channel, one 2.6 to 5.2 um from every window pin edge, and none into a
+# macro halo. In K12's zones of 10.8 um, which hold no rows, zones 0 and 1 get a pair in each halo
+# and zones 2 and 3 one pair in the middle (doc/spec.rst).
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 8.928 -offset 2.16
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 21.6 -offset 5.4

@@ -71,6 +71,62 @@ proc port_registers {net direction} {
   return $found
 }
 
+# A unit's own cone: gates outside any group, whatever unit names them, whose every input comes
+# from the unit or from such gates, so that they compute from the unit's state alone. Synthesis
+# moves an ingress FIFO's head select out of its unit into the top and the crossbar, and there it
+# takes all four entries and the port register across the block (layout K11: about 500 nets a
+# port where the head is 129).
+proc with_own_cone {block members} {
+  set inside [dict create]
+  foreach inst $members {
+    dict set inside $inst 1
+  }
+  set candidates {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$inst getGroup] eq "NULL" && ![$master isBlock] && ![$master isSequential] && ![dict exists $inside $inst]} {
+      lappend candidates $inst
+    }
+  }
+  set added 1
+  while {$added} {
+    set added 0
+    set rest {}
+    foreach inst $candidates {
+      set from_unit 0
+      set foreign 0
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        set driver ""
+        foreach other [[$iterm getNet] getITerms] {
+          if {[$other isOutputSignal]} {
+            set driver [$other getInst]
+          }
+        }
+        if {$driver eq "" || ![dict exists $inside $driver]} {
+          if {$driver eq "" || ![string match TIE* [[$driver getMaster] getName]]} {
+            set foreign 1
+            break
+          }
+        } else {
+          set from_unit 1
+        }
+      }
+      if {$from_unit && !$foreign} {
+        dict set inside $inst 1
+        lappend members $inst
+        set added 1
+      } else {
+        lappend rest $inst
+      }
+    }
+    set candidates $rest
+  }
+  return $members
+}
+
 foreach port {in0 in1 out0 out1 in2 in3} {
   set ports [get_ports -quiet "${port}_*"]
   if {[llength $ports] != 130} {
@@ -111,6 +167,9 @@ foreach port {in0 in1 out0 out1 in2 in3} {
       }
     }
     set members [lsort -unique $members]
+    if {[info exists ::env(UNNAMED_BY_NEIGHBOURS)] && $::env(UNNAMED_BY_NEIGHBOURS) == 1} {
+      set members [with_own_cone $block $members]
+    }
   }
 
   # The innermost ingress pins stand up to 1.5 um under the queue macros' halo,
@@ -292,3 +351,63 @@ puts [format "region: %d instances, %.0f um2, in %.1f x %.1f um at (%.1f, %.1f),
   [expr {$left / double($dbu)}] [expr {$bottom / double($dbu)}] \
   [expr {100.0 * $box_area / ([$core dx] * double([$core dy]))}] [expr {100.0 * $area / $box_area}]]
 
+
+# CENTRE, LOW
+# With CENTRE_LOW_UNITS set, the units where the ingress heads and the egress queues meet (the
+# crossbar with its bank queues, and egress) hold the column under the file region, around the
+# queue macros and in their channels, above the port boxes. The flits then cross each edge of the
+# column once, as the ingress heads of the two outer ports, and the banks' logic beside the file
+# sends only the SRAM's address, write data and enables out and takes its read word back.
+if {[info exists ::env(CENTRE_LOW_UNITS)] && [string trim $::env(CENTRE_LOW_UNITS)] ne ""} {
+  set low_bottom [$core yMin]
+  foreach port_region [$block getRegions] {
+    set box [lindex [$port_region getBoundaries] 0]
+    if {[string match in*_region [$port_region getName]] && [$box xMin] < $right && [$box xMax] > $left} {
+      set low_bottom [expr {max($low_bottom, [$box yMax])}]
+    }
+  }
+  make_region $block centre_low [list $left $low_bottom $right $bottom] $::env(CENTRE_LOW_UNITS) {}
+}
+
+# CELLS WITHOUT A UNIT
+# Synthesis optimises across the units' borders and leaves some cells at the top, named by number
+# only (2,288 in layout K1, most of them beside the file's tags and the bank pipelines). With
+# UNNAMED_BY_NEIGHBOURS = 1 each joins the group that holds most of the cells it shares a net
+# with, over nets of at most 32 pins, in three rounds, so that such chains follow their unit. The
+# port boxes take no such cell: they are sized for their port's registers.
+if {[info exists ::env(UNNAMED_BY_NEIGHBOURS)] && $::env(UNNAMED_BY_NEIGHBOURS) == 1} {
+  set unnamed {}
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] eq "NULL" && [string match {_*} [$inst getName]] && ![[$inst getMaster] isBlock]} {
+      lappend unnamed $inst
+    }
+  }
+  set joined 0
+  foreach round {1 2 3} {
+    set left_over {}
+    foreach inst $unnamed {
+      set votes [dict create]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 32} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set group [[$other getInst] getGroup]
+          if {[$other getInst] ne $inst && $group ne "NULL" && ![regexp {^(in|out)[0-3]_group$} [$group getName]]} {
+            dict incr votes [$group getName]
+          }
+        }
+      }
+      if {[dict size $votes] == 0} {
+        lappend left_over $inst
+        continue
+      }
+      set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+      [$block findGroup $best] addInst $inst
+      incr joined
+    }
+    set unnamed $left_over
+  }
+  puts "region: $joined cells without a unit joined their neighbours' groups, [llength $unnamed] left free"
+}

@@ -50,8 +50,9 @@ set grid_columns 16
 set grid_rows 5
 
 # KEEP-OUTS
-# Macros with their halo and every placement region (the file region and the
-# port regions) take no spares.
+# Macros with their halo and every placement region take no spares, but for the
+# regions named in SPARE_REGIONS: with the bank logic, the crossbar and egress
+# held in the centre column (layout K12), their spares can stand nowhere else.
 set halo [expr {round(2.0 * $dbu)}]
 set ::spare_dbu $dbu
 set ::spare_core $core
@@ -64,6 +65,9 @@ foreach inst [$block getInsts] {
   }
 }
 foreach region [$block getRegions] {
+  if {[info exists ::env(SPARE_REGIONS)] && [$region getName] in $::env(SPARE_REGIONS)} {
+    continue
+  }
   foreach box [$region getBoundaries] {
     lappend ::spare_keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }

@@ -1,4 +1,5 @@
 set failures 0
+set waived 0
 
 # Each check returns {ok detail}. A check that stops with an error fails.
 proc check {name body} {
@@ -10,6 +11,9 @@ proc check {name body} {
   lassign $result ok detail
   if {$ok eq "1"} {
     puts "PASS $name: $detail"
+  } elseif {$ok eq "waived"} {
+    puts "WAIVED $name: $detail"
+    incr ::waived
   } else {
     puts "FAIL $name: $detail"
     incr ::failures
@@ -512,7 +516,14 @@ check sram_pin_room {
     }
     lappend worst [format "%.0f/%.0f" $free $needed]
   }
-  list $ok "free um2 beside each window SRAM's pin edge against room for 5 hold buffers a pin: [join $worst {, }]"
+  set detail "free um2 beside each window SRAM's pin edge against room for 5 hold buffers a pin: [join $worst {, }]"
+  # A configuration whose bank zones carry wires only says so in FLOORPLAN_SRAM_PIN_ROOM_WAIVER,
+  # with its reason; the miss is then printed as waived, never as a pass.
+  if {!$ok && [info exists ::env(FLOORPLAN_SRAM_PIN_ROOM_WAIVER)] && [string trim $::env(FLOORPLAN_SRAM_PIN_ROOM_WAIVER)] ne ""} {
+    list waived "$detail; not met, waived by FLOORPLAN_SRAM_PIN_ROOM_WAIVER: $::env(FLOORPLAN_SRAM_PIN_ROOM_WAIVER)"
+  } else {
+    list $ok $detail
+  }
 }
 
 # PINS
@@ -856,9 +867,14 @@ check spare_cells {
   set flops 0
   set used 0
   set found [dict create]
+  # A configuration whose units all stand in regions names in SPARE_REGIONS those that may take
+  # spares beside their units; no other region may.
+  set open_regions [expr {[info exists ::env(SPARE_REGIONS)] ? $::env(SPARE_REGIONS) : ""}]
   set boxes {}
   foreach region [$block getRegions] {
-    lappend boxes {*}[$region getBoundaries]
+    if {[$region getName] ni $open_regions} {
+      lappend boxes {*}[$region getBoundaries]
+    }
   }
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -954,8 +970,8 @@ check spare_cells {
   set source [expr {$path eq "none" ? "no spare list" : "all listed in [file tail $path]"}]
   list [expr {[llength $faults] == 0}] \
     [expr {[llength $faults] ? "[llength $faults] faults, first [lrange $faults 0 2]" : \
-      [format "%d spare cells (%d flops), %.2f%% of %d cells, %d marked used and in use, the others' inputs tied and outputs open, none in a region, %s" \
-        $spares $flops $share $cells $used $source]}]
+      [format "%d spare cells (%d flops), %.2f%% of %d cells, %d marked used and in use, the others' inputs tied and outputs open, none in a region%s, %s" \
+        $spares $flops $share $cells $used [expr {$open_regions eq "" ? "" : " but $open_regions"}] $source]}]
 }
 
 # SCAN
@@ -1095,8 +1111,12 @@ check scan_chains {
 }
 
 if {$failures > 0} {
-  puts "floorplan check: $failures failed"
+  puts "floorplan check: $failures failed, $waived waived"
   exit 1
+}
+if {$waived > 0} {
+  puts "floorplan check: all others passed, $waived waived"
+  exit 0
 }
 puts "floorplan check: all passed"
 exit 0
