@@ -1350,7 +1350,8 @@ $(K_BUILD)/final_floorplan.pass: $(K_RESULTS)/6_final.odb scripts/check_floorpla
 	  > $(K_BUILD)/final_floorplan.log 2>&1 || { tail -30 $(K_BUILD)/final_floorplan.log; exit 1; }
 	touch $@
 
-# The derivative's aspect and utilization bounds, each seen to fail just past it.
+# The derivative's aspect and utilization bounds, each seen to fail just past it, and its waiver
+# of the pin room and spares in the column's regions, each seen to fail without its setting.
 $(K_BUILD)/cases.txt: $(K_RESULTS)/6_final.odb scripts/check_floorplan.tcl fru_2k/config.mk \
   $(wildcard tests/cases/floorplan/*)
 	rm -rf $(K_BUILD)/cases
@@ -1358,6 +1359,8 @@ $(K_BUILD)/cases.txt: $(K_RESULTS)/6_final.odb scripts/check_floorplan.tcl fru_2
 	OPENROAD_EXE=$(OPENROAD_EXE) tests/cases/floorplan/aspect_bounds.sh $(K_BUILD)/cases $(K_RESULTS)/6_final.odb \
 	  fru_2k/config.mk > $@.new 2>&1 || { cat $@.new; exit 1; }
 	OPENROAD_EXE=$(OPENROAD_EXE) tests/cases/floorplan/derivative_util.sh $(K_BUILD)/cases \
+	  $(K_RESULTS)/6_final.odb $(K_RESULTS)/1_2_yosys.v fru_2k/config.mk >> $@.new 2>&1 || { cat $@.new; exit 1; }
+	OPENROAD_EXE=$(OPENROAD_EXE) tests/cases/floorplan/waivers.sh $(K_BUILD)/cases \
 	  $(K_RESULTS)/6_final.odb $(K_RESULTS)/1_2_yosys.v fru_2k/config.mk >> $@.new 2>&1 || { cat $@.new; exit 1; }
 	cat $@.new
 	mv $@.new $@

@@ -72,9 +72,15 @@ if {$edge_table ne "" && [dict size $table] != [dict size $expected]} {
 }
 
 # FLOORPLAN
+# The router's die is 270 x 150 um, or wider where the block needs it (the wide-window
+# derivative), with 10 um beyond the block's east and north edges.
 set block_x 10.0
 set block_y 20.0
-initialize_floorplan -die_area {0 0 270 150} -core_area {0 0 270 150} -site asap7sc7p5t
+set fru_master [[ord::get_db] findMaster fru]
+set lef_dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+set die_x [expr {max(270.0, $block_x + double([$fru_master getWidth]) / $lef_dbu + 10.0)}]
+set die_y [expr {max(150.0, $block_y + double([$fru_master getHeight]) / $lef_dbu + 10.0)}]
+initialize_floorplan -die_area [list 0 0 $die_x $die_y] -core_area [list 0 0 $die_x $die_y] -site asap7sc7p5t
 place_macro -macro_name u_fru -location [list $block_x $block_y] -orientation R0 -exact
 
 set db [ord::get_db]
