@@ -1475,7 +1475,7 @@ update_handoff_2k: $(K_HANDOFF_WORK)/check.txt
 # doc/fru_2k_units.png, the derivative's placement coloured by unit, doc/fru_2k_layout.png,
 # its routed wires, and its Vt mix.
 picture_2k: $(K_FINAL)/fru.def scripts/unit_map.py scripts/layout_picture.tcl
-	python3 scripts/unit_map.py $(K_FINAL)/fru.def doc/fru_2k_units.png
+	python3 scripts/unit_map.py $(K_FINAL)/fru.def doc/fru_2k_units.png 12
 	mkdir -p $(K_BUILD)/picture
 	PICTURE_DEF=$(K_FINAL)/fru.def PICTURE_DIR=$(K_BUILD)/picture QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit scripts/layout_picture.tcl > $(K_BUILD)/picture.log 2>&1 \

@@ -426,8 +426,8 @@ work.
      - medium
      - A clock gate a window macro, enabled on its read, write-back, clear and walk; the placed
        drop estimate adds the macros' Liberty power.
-     - the RTL (``u_gate_a``, ``u_gate_b``) and its assertion; the placed drop estimate of K1.
-       Sign-off's power and IR checks are not run: the derivative has no routed layout
+     - the RTL (``u_gate_a``, ``u_gate_b``) and its assertion; the placed drop estimates of K1
+       and K12; sign-off's power and IR checks on K12 (run SO27)
    * - WW-3 An 8-bit slot in the crossbar
      - Atom 1,024 (bank 0, slot 256) would reach B0 as slot 0, atom 0's slot, and leave unmerged;
        a fold of the upper bits can move the bank bits under hash select 1.
@@ -448,7 +448,21 @@ work.
        the file, about 1,000, on about 1,200 tracks.
      - medium
      - K1 judged at global route before any routing. It overflowed: about 2,700 nets cross each
-       edge of the centre column against about 2,400 tracks, because the crossbar's heads and the
-       misplaced units add to the banks' nets. Eight more layouts did not close it. Open.
-     - run record *Wide-window layouts K1 to K9* (``scripts/crossing_nets.py``, the router's
-       congestion report)
+       edge of the centre column against about 2,400 tracks, because the bank pipelines, the tags
+       and cells without a unit's name spread over the zones. Eight more layouts did not close it.
+       K12 holds every unit but the SRAM selects in a 138.3 um column with 10.8 um zones, puts the
+       unnamed cells with their neighbours and each ingress FIFO's head select in its port box:
+       about 1,070 signals cross each edge, global routing ends with 3 tracks of overflow and
+       detailed routing with none.
+     - run record *Wide-window layouts K1 to K12* (``scripts/crossing_nets.py``, the router's
+       congestion report); sign-off's routing and drc checks on K12 (run SO27)
+   * - WW-6 Wire-only bank zones
+     - K12's 10.8 um zones hold no rows, so the window pins have none of the block's room for
+       five hold buffers a pin beside them, and the M5 straps of K1's pitch fall into the zones'
+       macro halos.
+     - low
+     - The floor plan check prints the pin room as WAIVED with its reason
+       (``FLOORPLAN_SRAM_PIN_ROOM_WAIVER``); hold buffers for the macro inputs stand in the south
+       band and the column. The straps stay, and the specification says where they fall.
+     - fault cases ``tests/cases/floorplan/waivers.sh`` (FAIL without the waiver); sign-off's
+       hold at every corner and its routing and drc checks on K12 (run SO27)

@@ -165,6 +165,57 @@ on ``in0_valid`` at SS and misses by 35.4 ps at FF, since the views' hold requir
 hold repair on its wire, plus the chip's own margin. ``out0_valid`` keeps 178.4 ps of hold at FF in
 that case, which bounds how late the router's capture register may be clocked.
 
+Wide-window derivative (release 1.5)
+------------------------------------
+
+Release 1.5 (*FRU releases*, section "Release 1.5") is release 1.1's function with a window of
+2,048 slots in eight window SRAMs, at 943 ps, in a site of 321.408 x 112.32 um. The cell is still
+named ``fru``, its views are in ``handoff/fru_2k/``, and the clock, the port budgets and the
+constraints are release 1.1's. What the router sees differently in function is in *FRU interface*,
+section "Wide-window derivative": the 11-bit window index, 512 slots a bank, the clear of 256
+cycles as before, and a flush walk of 1,024 cycles without egress back-pressure (512 in 1.1),
+after which a full window has emitted 2,048 FLUSHED flits. The flush time in the step's budget
+grows by that much. The derivative forwards none of the 8,192 partials of its capacity phase
+unmerged, where release 1.1 forwards 4,096.
+
+The router pins are release 1.0's, in 1.0's order, layers and relative positions, moved east as
+one block by 39.936 um (208 x 0.192 um, on both layers' tracks). ``fru.pin_order`` is 1.0's byte
+for byte, and the edge table ``fru_2k/south_edge.txt`` (also in the hand-off) gives each pin's x
+in the format of the compact's table.
+
+=============== ===================== ========================================================
+Ports           x of pin centre (um)  Lies under
+=============== ===================== ========================================================
+in0, in1        48.492 to 123.088     the west window macros' band and ingress 0 and 1
+out0, out1      123.372 to 197.968    the queue register files and their halos
+in2, in3        198.252 to 272.848    the east window macros' band and ingress 2 and 3
+=============== ===================== ========================================================
+
+The north edge carries ``rst_n``, ``clk`` and ``scan_en`` at 159.612, 160.716 and 161.772 um, about
+the core's centre, and each scan chain's pins over its eighth of the core. The M9 supply pins are
+15 pairs a rail, 1.6 um wide and running the block's height, with ``VSS`` centred at x = 7.104 um
+and ``VDD`` at 10.304 um, and every 21.6 um after.
+
+The rule for the chip's clock tree is release 1.1's. The consumer test of the 1.5 views at 943 ps
+with the router's edge at the table's positions (run K12H, hold slack in ps):
+
+========================================== ======== ========
+Case                                       SS       FF
+========================================== ======== ========
+Ideal clock, ``in0_valid``                 267.7    120.9
+Ideal clock, ``out0_valid``                140.9    85.0
+Router register at the ``clk`` pin, in     24.2     -33.6
+Router register at the ``clk`` pin, out    307.6    185.0
+========================================== ======== ========
+
+A router register clocked straight from the ``clk`` pin misses hold on ``in0_valid`` by 33.6 ps at
+FF, so, as for the other outlines, it needs at least 34 ps more clock delay at FF, or hold repair on
+its wire, plus the chip's own margin.
+
+The derivative carries 675 spare cells in 50 groups, 25 of them flops, with the block's mix; most
+groups stand in the centre column beside the units they serve, and ``spare_cells.txt`` in its
+hand-off lists them.
+
 Reset
 -----
 

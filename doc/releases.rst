@@ -8,32 +8,162 @@ release 1.1's function from the same patched sources. Run names refer to the run
 ``runs/index.rst``, and the README gives the current products, the open items and the known
 weaknesses.
 
-Release 1.5, in progress
-------------------------
+Release 1.5
+-----------
 
-Release 1.5 is to be the wide-window derivative ``fru_2k``: release 1.1's function, ports and
-clock with a 2,048-slot window in eight window SRAMs, in a 321.408 x 112.32 um site (*FRU block
-specification*, sections "Wide-window derivative (release 1.5)" and "Wide-window floorplan"). It is
-not released and not signed off.
+Release 1.5 is the wide-window derivative ``fru_2k``: release 1.1's function, ports and clock with a
+2,048-slot window in eight window SRAMs, at 943 ps, in a 321.408 x 112.32 um site (*FRU block
+specification*, sections "Wide-window derivative (release 1.5)" and "Wide-window floorplan"). Its
+views are in ``handoff/fru_2k/``, the cell is still named ``fru``, and the pin order is 1.0's byte for
+byte, with the pins at the edge table's positions, 1.0's moved east by 39.936 um. The layout is K12,
+built from ``fru_2k/`` on release 1.1's patched sources with the patches in ``fru_2k/`` on top. The
+run record *Wide-window layouts K1 to K12* (``runs/fru2k-layout.rst``) gives the twelve layouts: K1
+to K9 did not route, and K12 routes once every unit but the SRAM selects stands in a 138.3 um centre
+column and the cells that synthesis leaves without a unit's name stand with their neighbours.
 
-What stands on main:
+==== ============================================================== ==============================================
+Run  What was run                                                   Result
+==== ============================================================== ==============================================
+SO26 ``signoff run signoff/fru_2k.toml --only                       slack 36 of 36, electrical 13 of 13
+     slack,electrical`` on K12, 5 minutes
+SO27 Record run of K12, ``make signoff_2k                           ``SIGNOFF PASS``, 28 checks passed, the
+     SIGNOFF_2K_ARGS=--record``, 25 minutes of sign-off             configuration's rows in the record
+K12H ``make update_handoff_2k handoff_2k``                          views checked at SS, TT and FF; pin check
+                                                                    against the edge table 6 of 6; consumer test
+                                                                    at 943 ps 2 of 2
+==== ============================================================== ==============================================
 
-* The RTL patch, the bench patch and the reference model at 2,048 slots. The derivative's lock,
-  design and bench checks pass in CI, with 1,392 partials per 1,000 cycles, a latency of 10 cycles
-  and 0 of 8,192 partials unmerged in the capacity phase; the same phase on release 1.1's RTL
-  leaves 4,096 unmerged (``make capacity_r11``). Its mutants (30 of 30 killed) and coverage pass.
-* Synthesis (40,024 cells, 12,159 flops, 90 clock gates), the edge table, placement with the flow
-  checks, the equivalence check of the placed netlist, the early sign-off and the floor plan check,
-  all in CI.
-* Layouts K1 to K9, none of which routes. Each stops at the global router's end with overflow
-  over W1B and W2A and in the south band beneath them (best K1, 19,098 tracks). The record
-  *Wide-window layouts K1 to K9* gives the crossing counts and the cause.
+Targets and results of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Not done: detailed routing, extraction, the derivative's sign-off runs, its views in
-``handoff/fru_2k/`` and the clean-clone ``make signoff`` of all five configurations. ``make
-signoff`` ends with the derivative's target, so it fails there until a layout routes. The next
-layout needs less traffic across the centre column's edges or more tracks there, which changes the
-plan's floorplan or RTL and needs the review that the plan had (finding WW-5).
+Every figure below comes from layout K12 and its record run SO27 unless the row names another run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Measured
+     - Run
+   * - Clock, setup at SS 0.63 V 100 C
+     - 943 ps with 5% OCV, 30 ps uncertainty
+     - +70.7 ps (ingress 3's read pointer into the configuration decoder); +295.7 at TT, +362.3
+       at FF
+     - SO27
+   * - Hold at FF, TT and SS
+     - 0 ps or more
+     - +8.8 ps at FF, +16.7 at TT, +26.8 at SS
+     - SO27
+   * - Scan shift mode
+     - 10 ns
+     - setup +4.21 ns at SS, hold +8.8 ps at FF
+     - SO27
+   * - Throughput, latency
+     - at least 1,200 partials per 1,000 cycles, at most 10 cycles
+     - 1,392, 10
+     - SO27
+   * - Capacity
+     - 0 of 8,192 partials unmerged
+     - 0 (release 1.1's RTL: 4,096, ``make capacity_r11``)
+     - SO27
+   * - Site
+     - 321.408 x 112.32 um, 36,101 um2
+     - 321.408 x 112.32 um, 36,101 um2
+     - SO27
+   * - IR drop
+     - at most 3% per rail
+     - VDD 1.28% (8.96 mV), VSS 1.40% (9.83 mV), 77.2 mW in all
+     - SO27
+   * - SLVT share
+     - at most 35% of cells
+     - 10.8% of cells, 6.8% of cell area
+     - K12 (``make vt_mix_2k``)
+   * - File-and-adder region
+     - at most 25% of the core
+     - 23.9% (132.7 x 61.6 um)
+     - K12, floor plan check on the routed database
+   * - Router pins
+     - 1.0's order and layers, positions as the edge table
+     - pin order equal to 1.0's; 780 LEF pins at the table's positions, 48.492 to 272.848 um
+     - K12H
+   * - Scan
+     - full scan in 8 chains
+     - 12,159 flops in 8 chains of 1,519 and 1,520; shift simulation passes
+     - K12
+   * - Size
+     - at most 102,000 cells
+     - 51,742 placed (3,597 hold buffers, 675 spare cells), cell area 8,615 um2
+     - SO27
+   * - Routing layers
+     - signals M1 to M7, power on M8 and M9
+     - signals M2 to M7, 0 router violations, 0 DRC violations
+     - SO27
+   * - Equivalence
+     - RTL to placed and routed netlists
+     - sign-off's rtl and equiv checks on the routed netlist; the placed netlist in CI
+     - SO27
+
+The derivative beside F4, each from its own layout and record run (F4: its record, run SO12 of
+F4-E1 for the clock figures, P1 for the power by part, and the flow's logs):
+
+=============================== ==================== ====================
+Figure                          F4                   K12
+=============================== ==================== ====================
+Die                             241.488 x 112.32 um  321.408 x 112.32 um
+Window and queue macros         4 and 4              8 and 4
+Placed cells                    49,727               51,742
+Hold buffers                    3,369                3,597
+Cell area                       8,436 um2            8,615 um2
+Starting utilization            52.0%                55.7%
+Routed utilization (core)       59.6%                61.5%
+Fill over rows, routed          50.5%                51.9% (centre column 63.5%)
+Wire length                     633,066 um           737,185 um
+Power, workload run             58.2 mW              77.2 mW
+  macros                        40.59 mW             58.83 mW
+  clock                         2.93 mW              2.77 mW
+  registers                     7.00 mW              6.92 mW
+  logic                         7.65 mW              8.64 mW
+  leakage (in the above)        1.11 mW              1.66 mW
+IR drop, VDD and VSS            1.85%, 1.97%         1.28%, 1.40%
+Port-register skew at SS        10.9 ps              17.9 ps
+Clock slew at TT                36.0 ps              35.7 ps
+SLVT share                      5.5%                 10.8%
+Setup SS, hold FF               +35.9, +9.3 ps       +70.7, +8.8 ps
+Capacity phase, unmerged        4,096 of 8,192 (1.1) 0 of 8,192
+=============================== ==================== ====================
+
+The eight window macros with their clocks gated and the four queue macros draw 58.8 mW, above the
+plan's "about 52 mW": 48 mW of the specification's estimates and 10.8 mW of the macros' own
+Liberty power in the workload run. Worst paths by endpoint class at global route are in the run
+record; all classes meet, the accumulate loop by 33.3 ps and the crossbar by 40.6 ps.
+
+Besides the sign-off command, the project's own checks passed on K12: the floor plan, region,
+port-register, spare-cell and scan check on the routed database with the derivative's bounds and
+their fault cases, with the pin room beside the window macros WAIVED (zones of wires only, *FRU
+block specification*, section "Wide-window floorplan") and spares in the column's two regions, each
+seen to fail without its setting; the scan shift simulation through all eight chains; the Vt
+report; and the hand-off checks with the pin check against the edge table and the consumer test at
+943 ps (run K12H).
+
+The derivative's drop in run SO27, on the workload's power at 943 ps (77.2 mW in all):
+
+==== ========== ======= ====================================================================
+Rail Drop       mV      Worst point
+==== ========== ======= ====================================================================
+VDD  1.28%      8.96    egress 1's queue macro ``u_low`` at (192.6, 29.9) um
+VSS  1.40%      9.83    a tag register of the file at (94.3, 107.5) um, at the north-west
+                        corner of the file region
+==== ========== ======= ====================================================================
+
+.. image:: fru_2k_ir_drop_vdd.png
+   :width: 600
+
+The drop on VDD in run SO27 (``make drop_map_2k``). Below, K12's cells coloured by unit
+(``make picture_2k``): the window and file in blue, the crossbar green, egress violet, the ingress
+ports in the band, the macros dark green and the spare groups magenta.
+
+.. image:: fru_2k_units.png
+   :width: 600
 
 Release 1.4
 -----------

@@ -632,38 +632,68 @@ The eight window SRAMs stand flush with the north edge, W<b>A with its pins east
 its pins west, so each bank's two macros face each other across the bank's zone. Banks 0 and 1
 are laid out from the core's west edge and banks 2 and 3 from its east edge, and the backs of W0B
 and W1A, and of W2B and W3A, keep a gap of 0.864 um, which the moves onto the M4 and M5 tracks
-cannot close. ``fru_2k/macros.tcl`` finds the macros by name and places them from the settings
-below.
+cannot close. ``fru_2k/macros.tcl`` finds the macros by name and places them from the settings.
 
-======================= =============== ==============================================
-Item                    x (um)          Note
-======================= =============== ==============================================
-W0A, zone 0, W0B        2.19 to 62.20   zone 26.57 um
-W1A, zone 1, W1B        63.06 to 123.06 zone 26.57 um
-Centre column           123.06 to 198.18 75.15 um
-W2A, zone 2, W2B        198.18 to 258.23 zone 26.62 um
-W3A, zone 3, W3B        259.14 to 319.19 zone 26.62 um
+The plan's zones of about 26.6 um (layout K1) did not route: about 2,700 nets had to cross each
+edge of its 75 um centre column on about 2,400 tracks, because the bank pipelines, the file's tags
+and 2,288 cells that synthesis leaves at the top without a unit's name spread over the zones. The
+column must hold all of them, about 6,100 um2 of cells, and only a column of 138.3 um does, with
+bank zones of 10.8 um that carry wires only. Layout K12 is that floorplan, and it routes (run
+record *Wide-window layouts K1 to K12*).
+
+======================= ================ ===============================================
+Item                    x (um)           Note
+======================= ================ ===============================================
+W0A, zone 0, W0B        2.19 to 46.41    zone 10.78 um, no rows
+W1A, zone 1, W1B        47.26 to 91.48   zone 10.78 um, no rows
+Centre column           91.48 to 229.76  138.28 um
+W2A, zone 2, W2B        229.76 to 274.02 zone 10.82 um, no rows
+W3A, zone 3, W3B        274.93 to 319.19 zone 10.82 um, no rows
 Queue macros            124.65 to 196.74 at y 12.96 to 46.56
-File region             125.06 to 196.18 at y 48.56 to 110.16, 12.8% of the core
-======================= =============== ==============================================
+File region             93.48 to 227.76  at y 48.56 to 110.16, 24.2% of the core
+Column under it         93.48 to 227.76  at y 18.4 to 48.56, around the queue macros
+======================= ================ ===============================================
+
+Placement regions hold the units where their nets are shortest:
+
+* the file region, the whole window (file, tags, lane adders, the four bank pipelines and result
+  FIFOs) but each bank's SRAM select and macro clock gates;
+* the column under it, the crossbar with its bank queues, both egress units, the counters and the
+  configuration;
+* each bank's SRAM select and macro clock gates, in the south band under its zone;
+* each ingress port's box over its pins, with its unit and the gates outside any unit that compute
+  from its state alone, such as the FIFO's head select, which synthesis moves into the crossbar;
+* cells left at the top without a unit's name, with the group of most of their neighbours.
+
+Each edge of the column then carries two banks' SRAM address, write data and enables, their
+selected read words and the heads of the two outer ingress ports: about 1,070 signals at placement.
 
 The queue column is F4's four macros and 18.9 um channel width, arranged differently. Facing
-outward, as on the block, the outer macros' pins would face the backs of W1B and W2A across about
-5 um, where rows under 14 um get no taps and are dropped. Each egress queue's two macros therefore
-face each other across a channel of their own above the port's pins (egress 0 west), and the pairs
-stand back to back in the middle with the same 0.864 um gap. The column takes 73.83 um of the 75.15.
+outward, as on the block, the outer macros' pins would face the backs of W1B and W2A, where rows
+under 14 um get no taps and are dropped. Each egress queue's two macros therefore face each other
+across a channel of their own above the port's pins (egress 0 west), and the pairs stand back to
+back in the middle with the same 0.864 um gap.
 
 The width budget against the plan:
 
-======================= ============ ============
-Item                    Plan (um)    K1 (um)
-======================= ============ ============
-Window SRAMs            8 x 16.72    8 x 16.72
-Back-to-back gaps       small        2 x 0.864
-Bank zones              about 26.6   26.57, 26.62
-Centre column           at least 75  75.15
-Queue column            61           73.83
-======================= ============ ============
+======================= ============ ============ ============
+Item                    Plan (um)    K1 (um)      K12 (um)
+======================= ============ ============ ============
+Window SRAMs            8 x 16.72    8 x 16.72    8 x 16.72
+Back-to-back gaps       small        2 x 0.864    2 x 0.864
+Bank zones              about 26.6   26.57, 26.62 10.78, 10.82
+Centre column           at least 75  75.15        138.28
+Queue column            61           73.83        73.83
+======================= ============ ============ ============
+
+Two rules of the block do not hold in this floorplan, and the floor plan check says so:
+
+* The zones have no rows, so no window SRAM has room for five hold buffers a pin beside its pin
+  edge. The check prints the miss as WAIVED, with the reason given in the settings, and never as a
+  pass. The macro inputs' hold buffers stand in the south band and the column; sign-off judges
+  hold.
+* Spare groups stand in the file region and the column under it, the only places beside their
+  units. The check names those two regions and still fails a spare in any other.
 
 The south edge is release 1.0's, moved east by 39.936 um (208 x 0.192 um, on the tracks of both
 pin layers). ``scripts/south_edge_shift.py`` writes the table ``fru_2k/south_edge.txt`` from release
@@ -681,20 +711,15 @@ in2 and in3 (260)              198.252 to 272.848
 The egress pins lie under the centre column and its queue column. The north pins stay about the
 core's centre and over each chain's eighth of the core.
 
-The grid follows the block's rule, derived from these places: M5 strap pairs at 8.928 um from
-2.16 um, two pairs in each bank zone and each queue channel, one 2.6 to 5.2 um from every window
-pin edge and none in a macro halo; M6 and M7 as the block; M8 at 10.8 um as the compact; M9 at the
-block's 21.6 um, fifteen pairs a rail centred over the core. The placed drop estimate adds the
+The grid keeps the M5 strap pairs of K1 at 8.928 um from 2.16 um. In K1 they put two pairs into
+each zone and each queue channel, one 2.6 to 5.2 um from every window pin edge and none in a macro
+halo. In K12's zones, which hold no rows, zones 0 and 1 have a pair in each macro halo and zones 2
+and 3 one pair in the middle: the rule is not kept, no cell needs those straps, and detailed
+routing reaches every window pin. M6 and M7 are the block's; M8 at 10.8 um as the compact; M9 at
+the block's 21.6 um, fifteen pairs a rail centred over the core. The placed drop estimate adds the
 macros' own Liberty power to their estimates (``ESTIMATE_MACRO_LIBERTY``), because sign-off adds
-both. On K1's placement it reads 51.9 mV on VDD and 51.0 mV on VSS, below F4's 54.1 and 52.5 mV by
-the same estimate.
-
-This floorplan does not route. Global routing of K1 ends with 19,098 tracks of overflow, over W1B
-and W2A and in the south band beside them, where about 2,700 nets must cross each edge of the
-centre column on about 2,400 tracks. Eight other layouts moved the bank logic, the crossbar and the
-egress units between the zones and the column and narrowed the zones to 18.3 and 10.8 um, and all
-overflowed more. The run record *Wide-window layouts K1 to K9* gives the figures and the causes.
-The derivative has no routed layout yet.
+both. On K12's placement it reads 46.0 mV on VDD and 51.3 mV on VSS (K1: 51.9 and 51.0), below
+F4's 54.1 and 52.5 mV by the same estimate.
 
 Spare cells
 -----------
@@ -728,7 +753,9 @@ cell that carries nearly every register of the design.
   four ingress units. The rest go to a grid of 12 x 5 points over the core, where no group is
   nearer than half the grid spacing.
 * No group lies under a macro or its halo, or in a placement region. The file region has no room
-  for them, so the B2 logic and lane adders are served by the groups at its edge.
+  for them, so the B2 logic and lane adders are served by the groups at its edge. In the
+  wide-window derivative the file region and the column under it hold nearly every unit, so its
+  groups stand in those two regions (``SPARE_REGIONS``), and in no other.
 * Every input is tied low by one of the group's two tie cells, and every output is left open. The
   gates and tie cells are kept from removal and sizing. The flops are left free, so that the tree
   builder gives them a clock leaf like every other register, with D, SI and SE tied low. They are

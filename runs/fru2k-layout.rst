@@ -1,13 +1,17 @@
-Wide-window layouts K1 to K9
-============================
+Wide-window layouts K1 to K12
+=============================
 
 K1 is the first layout of the wide-window derivative (``fru_2k``), its own netlist of 40,024
 synthesized cells with eight window SRAMs, in the 321.408 x 112.32 um site at 943 ps. It was judged
 at placement and global route, as the plan asks, and did not route: global routing ended with
 19,098 tracks of overflow. Eight more layouts (K2 to K9) moved units between the bank zones and the
-centre column and changed the zone width, to take nets off the two edges of the centre column. None
-routed, and the best of them is K1 itself, which the committed settings build again. Nothing was
-detailed-routed, so the derivative has no routed layout, no sign-off run and no release.
+centre column and changed the zone width, to take nets off the two edges of the centre column, and
+none routed. K10 to K12 followed the nets that cross those edges to their units and found two
+causes that no region had touched: cells that synthesis leaves at the top without a unit's name,
+and an ingress FIFO's head select that synthesis moves into the crossbar. K12 holds every unit but
+the SRAM selects in a 138.3 um centre column, puts those cells with their neighbours, and routes:
+3 tracks of overflow at the end of global routing and no violation after detailed routing. The
+committed settings build K12 (section "K12, the routed layout").
 
 All figures below come from the flow's own logs and reports of each layout, at SS, with the flow's
 estimates (``make grt_2k``). Overflow is the global router's count of tracks over capacity, after
@@ -87,8 +91,8 @@ overwritten by K2.
 Layout Zone  Centre  Units held                                    First     Final    WNS ps
 ====== ===== ======= ============================================= ========= ======== ========
 K1     26.6  75.15   file and lane adders above the queues         126,652   19,098   -104
-K2     24.0  85.52   + tags, result FIFOs, B2 in the file region;  319,497   99,631   -602
-                     all other bank logic and bank queue in zone
+K2     24.0  85.52   adds tags, result FIFOs, B2 to the file       319,497   99,631   -602
+                     region; other bank logic and queue in zone
 K3     18.3  108.37  as K2, zones hold SRAM select, B0 registers,  221,152   28,445   -877
                      B1 word and bank queue; B2 registers central
 K4     18.3  108.37  zones hold all bank logic but B2, above the   239,555   62,194   -1,062
@@ -123,8 +127,8 @@ K9     18.3  108.37  K8, SRAM select and B1 word in the zones      192,148   75,
   18.3 um zones), which takes one read word instead of two across the edge. Each placed the
   select's output and the B1 register farther from the file and overflowed more.
 
-Conclusion
-----------
+Conclusion after K9
+-------------------
 
 Every layout needs about 2,600 to 3,500 nets across each edge of the centre column, against about
 2,300 tracks, whether the bank logic sits in the zones, under them or in the column. The cut is set
@@ -140,3 +144,167 @@ Not run: no detailed route, no extraction and no sign-off run of any layout, sin
 at global route with ``GRT-0116`` on every one. K1 was rebuilt from the committed settings at 12
 threads (the first run had 8) with the same first-route overflow (126,652 tracks on 48,343 edges)
 and 19,213 at the end.
+
+Layouts K10 to K12
+------------------
+
+K10 to K12 began from the nets themselves. ``scripts/crossing_nets.py`` counts nets by bank; for
+K10 onward each net crossing a cut was also traced through the repair buffers to the units at its
+two ends (a scratch count, not committed; the figures below are its output). On K1's placement
+2,064 such signals cross x = 206 um, inside W2A, and they fall into three groups:
+
+* the file's read words and write-back data of banks 2 and 3, about 500, which the plan counted;
+* bank pipelines split across the edge: bank 3's B2 merge beside the file and its result register
+  and result FIFO in zone 3, so that each result crossed twice, and the file's tags (1,409 cells)
+  placed in zone 2, so that the other three banks' lookups crossed to them;
+* 2,288 cells named by number only, which synthesis leaves at the top when it optimises across
+  the units' borders. 1,274 of them stood in zone 2 beside the tags, and no region pattern could
+  take them, since they carry no unit's name.
+
+K10 gave every unit a place by name, and the cells without a name the group of most of their
+neighbours (``UNNAMED_BY_NEIGHBOURS``): the file region took the whole window but each bank's SRAM
+select and macro clock gates, which stand in its zone, and a second region under it, around the
+queue macros (``CENTRE_LOW_UNITS``), took the crossbar with its bank queues, egress, the counters
+and the configuration. With the zones at 18.3 um, the narrowest that keeps rows with taps, the
+column is 108.4 um, and the placer stopped before it began: the cells of the region under the file
+region, with their padding, needed 1,827 um2 where its rows have 1,522 (``GPL-0301``, 120%). The
+file region would have been 70% full. The column needs about 6,100 um2 of cells, which only the
+138.3 um column of 10.8 um zones, without rows, holds at about 55 to 63%.
+
+K11 took that column (the geometry of K6 to K8) with K10's regions. At placement 1,530 signals
+crossed W1B and 1,560 W2A, and the largest group was new: each ingress port's four FIFO entries and
+its port register crossed to the crossbar, about 385 nets for ingress 0 where its head is 129.
+Synthesis had moved the FIFO's head select (head = port register or entry[read pointer]) out of
+the ingress unit into the top and the crossbar, and K11's regions then drew it to the crossbar.
+K11 was stopped at placement.
+
+K12 gives each ingress port's box, before any other region, the gates outside every group whose
+inputs all come from the port's unit or from such gates, so that they compute from its state alone
+(``with_own_cone`` in ``fru_2k/region.tcl``); about 310 such gates join each port. The port boxes
+grow from 13.5 to 13.8 um to 15.9 to 16.2 um deep, and the column region under the file region
+starts above them.
+
+========================================= ============ ============ ============
+At placement                              K1           K11          K12
+========================================= ============ ============ ============
+Zones, centre column (um)                 26.6, 75.15  10.8, 138.3  10.8, 138.3
+Signals across W1B (traced, x = 85)       --           1,530        1,067
+Signals across W2A (traced)               2,064 (206)  1,560 (232)  1,085 (232)
+Nets over / beside W1B (crossing_nets)    1,234 / 792  390 / 913    390 / 595
+Nets over / beside W2A (crossing_nets)    1,190 / 772  390 / 795    390 / 525
+Cells at the top without a group          2,288        279          275
+========================================= ============ ============ ============
+
+Each edge of K12's column now carries what the floorplan must: two banks' SRAM address, write data
+and enables, their selected read words, and the heads of the two outer ingress ports.
+
+K12, the routed layout
+----------------------
+
+The committed settings (``fru_2k/config.mk``) build K12: bank zones of 10.8 um, the centre column
+138.3 um, the file region over the column above the queue macros (134.3 x 61.6 um, 24.2% of the
+core, 54% filled at the start), the region under it around the queue macros, each bank's SRAM
+select and macro clock gates in the south band under its zone, the cells without a unit with their
+neighbours, and each ingress box with its own cone. ``make final_2k`` at the default six threads
+built it from synthesis to GDS in 172 s of flow time.
+
+Two settings of the block's rules change for this floorplan, each written in the settings with its
+reason and each seen to fail without its setting (``tests/cases/floorplan/waivers.sh``, 4 of 4):
+
+* The zones hold no rows, so no window SRAM has the block's room for five hold buffers a pin beside
+  its pin edge. The floor plan check measures it as before and prints the miss as WAIVED
+  (``FLOORPLAN_SRAM_PIN_ROOM_WAIVER``), never as a pass. The macro inputs' hold buffers stand in the
+  south band and the column, and hold is judged by sign-off.
+* Spare groups may stand in the file region and the region under it (``SPARE_REGIONS``), since
+  nearly every unit stands there; with no region open the flow placed 95 spare cells (0.20%), and
+  the check holds 1 to 2%. K12 has 50 groups, 675 cells with 25 flops, 1.30% of 51,742 cells.
+
+============================================ ============== ==============
+Global route and after                       K1             K12
+============================================ ============== ==============
+Overflow of the first routes (tracks)        126,652        21,680
+Overflow at the router's end (tracks)        19,098         3
+Tightest area                                228%, W2A      121%, W2A pins
+Die above 100% of what routing can fill      25.7%          5.3%
+Hold buffers (after the tree, at global      --             2,362 + 1,235
+route)
+Detailed-route violations (first call,       not run        37, 0
+second call)
+Setup and hold, flow's final report (ps)     not run        +61.8, +8.7
+============================================ ============== ==============
+
+The flow's detailed route stops after five rounds with violations left where the egress queue
+macros' pins meet the column's east-west wires on M6 (37 in the committed build, 21 in K12's first
+build at eight threads); a second call from the routed wires closes them, so
+``fru_2k/route_again.tcl`` calls it again while violations remain, at most three times more.
+
+Worst paths by endpoint class at global route, propagated clock, SS (``make grt_2k``), all met:
+
+==================== ========= ======== ============================================================
+Class                Endpoints Worst ps Path
+==================== ========= ======== ============================================================
+accumulate_loop      2,007     33.3     bank 2 read select to a file entry
+crossbar             2,193     40.6     ingress 2 read pointer to a bank queue entry's clock gate
+window_macro_inputs  765       73.8     tags slot to W2B's enable
+queue_macro_inputs   151       49.8     ingress 0 count to egress 0's low queue macro
+bank_pipeline        564       49.5     bank queue 1 head to W1B's clock gate enable
+egress               189       69.3     ingress 0 count to egress 0's output register
+counter_readout      25        68.2     counter event to egress 0's output register
+ports                1         175.1    egress 1 output register to scan_out[5]
+rest                 77        27.1     ingress 3 read pointer to the configuration decoder
+==================== ========= ======== ============================================================
+
+Zone fill at placement (``scripts/zone_fill.py``): the zones have no rows; the centre column is
+60.6% filled (6,194 of 10,229 um2 of rows), the south band 31.5% and all rows 49.2% (K1: 44.1%).
+The placed drop estimate, macros' Liberty power included, reads 46.0 mV on VDD and 51.3 mV on VSS
+(F4 by the same estimate: 54.1 and 52.5 mV).
+
+The M5 straps keep K1's pitch of 8.928 um from 2.16 um. In 10.8 um zones without rows they no
+longer keep the floorplan's rule: zones 0 and 1 have a strap pair in each macro halo, and zones 2
+and 3 one pair in the middle and the other over the neighbouring macro. No cell needs them there,
+and detailed routing reaches every window pin.
+
+Sign-off of K12
+---------------
+
+Run SO27, ``make signoff_2k SIGNOFF_2K_ARGS=--record`` on the committed settings, after the scan
+shift simulation through all eight chains of the routed netlist (``SCAN PASS``), the bench's
+four-state runs and the hand-off checks. The sign-off command's summary lines, in the order it
+printed them:
+
+::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  placement    4 of 4 items passed, 23 s
+    PASS  size         2 of 2 items passed, 30 s
+    PASS  structure    6 of 6 items passed, 33 s
+    PASS  grid         7 of 7 items passed, 33 s
+    PASS  crossings    4 of 4 items passed, 72 s
+    PASS  design       14 of 14 items passed, 72 s
+    PASS  lvs          7 of 7 items passed, 146 s
+    PASS  equiv        6 of 6 items passed, 225 s
+    PASS  rtl          6 of 6 items passed, 250 s
+    PASS  macros       11 of 11 items passed, 461 s
+    PASS  parasitics   3 of 3 items passed, 494 s
+    PASS  electrical   13 of 13 items passed, 495 s
+    PASS  slack        36 of 36 items passed, 496 s
+    PASS  corners      11 of 11 items passed, 496 s
+    PASS  routing      6 of 6 items passed, 567 s
+    PASS  bench        15 of 15 items passed, 567 s
+    PASS  coverage     3 of 3 items passed, 572 s
+    PASS  power        3 of 3 items passed, 727 s
+    PASS  ir           2 of 2 items passed, 998 s
+    PASS  gatesim      24 of 24 items passed, 1142 s
+    PASS  exceptions   3 of 3 items passed, 1174 s
+    PASS  constrained  19 of 19 items passed, 1174 s
+    PASS  clocks       10 of 10 items passed, 1174 s
+    PASS  sdc          20 of 20 items passed, 1175 s
+    PASS  drc          3 of 3 items passed, 1465 s
+    PASS  mutants      2 of 2 items passed, 1504 s
+    PASS  goals        6 of 6 items passed, 0 s
+    figures: bench_partials_per_kcycle=1392 bench_latency_max_cycles=10 bench_capacity_unmerged=0
+       bench_egress_flits_per_kcycle=1000 synth_cells=40012 die_area_um2=36101 core_area_um2=34246
+       cell_area_um2=8614.6 wire_length_um=7.3718e+05 power_mw=77.166 period_ns=0.943
+       setup_slack_ns=0.070739 hold_slack_ns=0.008801 timed_endpoints=64405 exceptions=1
+       excepted_endpoints=0
+    SIGNOFF PASS fru_2k: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record

@@ -80,6 +80,12 @@ K6     Global route, stopped           -113      -        -       128,514 trk  -
 K7     Global route, stopped           -515      -        -       201,673 trk  -      -            fru2k-layout.rst
 K8     Global route, stopped           -373      -        -       131,630 trk  -      -            fru2k-layout.rst
 K9     Global route, stopped           -744      -        -       192,148 trk  -      -            fru2k-layout.rst
+K10    Global placement, stopped       -         -        -       -            -      -            fru2k-layout.rst
+K11    Placement, stopped              -         -        -       -            -      -            fru2k-layout.rst
+K12    Routed, GDS                     +61.8     0        +8.7    21,680 trk   0      8,615        fru2k-layout.rst
+SO26   Slack, electrical of K12        +70.7     0        +8.8    -            -      -            fru2k-layout.rst
+SO27   Record of K12 (whole run)       +70.7     0        +8.8    -            0      8,615        fru2k-layout.rst
+K12H   Views of K12, consumer at 943   -         -        -       -            -      -            fru2k-layout.rst
 ====== =============================== ========= ======== ======= ============ ====== ============ ==========================
 
 R8, SO1, F1, SO2, SO3, F2, SO4, HM1, F3, SO5, X3, F4, SO6, SO7 and SO8 give sign-off's slack on the
@@ -146,9 +152,15 @@ Verilator. T2 is the same target run in the project's simulator through ``tools.
 1,327 at 24. The two simulators draw different random sequences from the same seed, so the figures
 differ by up to 3%.
 
-K1 to K9 are the wide-window derivative's layouts, each stopped by the global router at its end
+K1 to K12 are the wide-window derivative's layouts. K1 to K9 were each stopped by the global router at its end
 (``GRT-0116``), so none has a detailed route, extraction or sign-off run. Their setup figure is the
 flow's own after the clock tree and its repair, with estimated wires, and their overflow is in
 tracks over capacity after the first global route, not in edges: the router of these runs reports
 tracks (K1: 126,652 tracks on 48,343 edges). The record gives each layout's overflow at the router's
-end as well (K1: 19,098).
+end as well (K1: 19,098). K10 stopped in global placement (the region under the file region 120%
+full) and K11 was stopped after placement, to look at the nets crossing the column's edges. K12 is
+the routed layout of release 1.5: its setup and hold are the flow's final report on the extracted
+layout, its overflow the first global route's (3 tracks at the router's end), and its area
+sign-off's. SO26 is sign-off's slack and electrical checks alone on K12, SO27 its whole record run
+(``SIGNOFF PASS``, 28 checks) and K12H its views with their checks and the consumer test at 943
+ps.

@@ -28,6 +28,22 @@ fru_1200,setup_slack_ns,0.02626
 fru_1200,synth_cells,38860
 fru_1200,timed_endpoints,63096
 fru_1200,wire_length_um,605516
+fru_2k,bench_capacity_unmerged,0
+fru_2k,bench_egress_flits_per_kcycle,1000
+fru_2k,bench_latency_max_cycles,10
+fru_2k,bench_partials_per_kcycle,1392
+fru_2k,cell_area_um2,8614.61
+fru_2k,core_area_um2,34245.5
+fru_2k,die_area_um2,36100.5
+fru_2k,excepted_endpoints,0
+fru_2k,exceptions,1
+fru_2k,hold_slack_ns,0.008801
+fru_2k,period_ns,0.943
+fru_2k,power_mw,77.1656
+fru_2k,setup_slack_ns,0.070739
+fru_2k,synth_cells,40012
+fru_2k,timed_endpoints,64405
+fru_2k,wire_length_um,737185
 fru_compact,bench_egress_flits_per_kcycle,1000
 fru_compact,bench_latency_max_cycles,10
 fru_compact,bench_partials_per_kcycle,1346

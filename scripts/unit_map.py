@@ -48,9 +48,10 @@ def macro_sizes(lef_paths):
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: unit_map.py final.def out.png")
-    def_path, out_path = sys.argv[1:]
+    if len(sys.argv) not in (3, 4):
+        sys.exit("usage: unit_map.py final.def out.png [MACROS]")
+    expected_macros = int(sys.argv[3]) if len(sys.argv) == 4 else 8
+    def_path, out_path = sys.argv[1:3]
     lef_dir = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
     sizes = macro_sizes([os.path.join(lef_dir, name) for name in ("fakeram_256x128.lef", "fakeregfile_128x64.lef")])
     patterns = [(re.compile(pattern), colour) for pattern, colour in UNITS]
@@ -98,8 +99,8 @@ def main():
                         colour = unit_colour
                         break
                 cells.append((x, y, colour))
-    if dbu is None or die is None or not cells or len(macros) != 8:
-        sys.exit(f"unit_map: cannot read {def_path} ({len(cells)} cells, {len(macros)} macros)")
+    if dbu is None or die is None or not cells or len(macros) != expected_macros:
+        sys.exit(f"unit_map: cannot read {def_path} ({len(cells)} cells, {len(macros)} macros, {expected_macros} expected)")
 
     # DRAW
     columns = int(die[0] / PIXEL_UM) + 1
