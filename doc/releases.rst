@@ -19,7 +19,8 @@ byte, with the pins at the edge table's positions, 1.0's moved east by 39.936 um
 built from ``fru_2k/`` on release 1.1's patched sources with the patches in ``fru_2k/`` on top. The
 run record *Wide-window layouts K1 to K12* (``runs/fru2k-layout.rst``) gives the twelve layouts: K1
 to K9 did not route, and K12 routes once every unit but the SRAM selects stands in a 138.3 um centre
-column and the cells that synthesis leaves without a unit's name stand with their neighbours.
+column and the cells that synthesis leaves without a unit's name stand with their neighbours. The
+release commit is b6bc58b.
 
 ==== ============================================================== ==============================================
 Run  What was run                                                   Result
@@ -28,6 +29,8 @@ SO26 ``signoff run signoff/fru_2k.toml --only                       slack 36 of 
      slack,electrical`` on K12, 5 minutes
 SO27 Record run of K12, ``make signoff_2k                           ``SIGNOFF PASS``, 28 checks passed, the
      SIGNOFF_2K_ARGS=--record``, 25 minutes of sign-off             configuration's rows in the record
+SO28 Release run, ``signoff run signoff/fru_2k.toml --release``     ``SIGNOFF PASS``, 29 checks passed, lock 3 of
+     on the working tree of b6bc58b, 26 minutes                     3, record 18 of 18
 K12H ``make update_handoff_2k handoff_2k``                          views checked at SS, TT and FF; pin check
                                                                     against the edge table 6 of 6; consumer test
                                                                     at 943 ps 2 of 2
@@ -37,6 +40,7 @@ Targets and results of release 1.5
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every figure below comes from layout K12 and its record run SO27 unless the row names another run.
+The release run SO28 repeated every recorded figure (record 18 of 18).
 
 .. list-table::
    :header-rows: 1

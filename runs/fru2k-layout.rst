@@ -308,3 +308,7 @@ printed them:
        setup_slack_ns=0.070739 hold_slack_ns=0.008801 timed_endpoints=64405 exceptions=1
        excepted_endpoints=0
     SIGNOFF PASS fru_2k: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Run SO28, ``signoff run signoff/fru_2k.toml --release`` on the working tree of the release commit
+b6bc58b, ended ``SIGNOFF PASS fru_2k: 29 passed`` with ``lock 3 of 3`` and ``record 18 of 18``, the
+same figures as SO27.

@@ -85,6 +85,7 @@ K11    Placement, stopped              -         -        -       -            -
 K12    Routed, GDS                     +61.8     0        +8.7    21,680 trk   0      8,615        fru2k-layout.rst
 SO26   Slack, electrical of K12        +70.7     0        +8.8    -            -      -            fru2k-layout.rst
 SO27   Record of K12 (whole run)       +70.7     0        +8.8    -            0      8,615        fru2k-layout.rst
+SO28   Release run of K12, locked      +70.7     0        +8.8    -            0      8,615        fru2k-layout.rst
 K12H   Views of K12, consumer at 943   -         -        -       -            -      -            fru2k-layout.rst
 ====== =============================== ========= ======== ======= ============ ====== ============ ==========================
 
@@ -162,5 +163,6 @@ full) and K11 was stopped after placement, to look at the nets crossing the colu
 the routed layout of release 1.5: its setup and hold are the flow's final report on the extracted
 layout, its overflow the first global route's (3 tracks at the router's end), and its area
 sign-off's. SO26 is sign-off's slack and electrical checks alone on K12, SO27 its whole record run
-(``SIGNOFF PASS``, 28 checks) and K12H its views with their checks and the consumer test at 943
+(``SIGNOFF PASS``, 28 checks), SO28 its release run at b6bc58b with the lock compared
+(``SIGNOFF PASS``, 29 checks, record 18 of 18) and K12H its views with their checks and the consumer test at 943
 ps.
