@@ -139,7 +139,9 @@ Capacity phase, unmerged        4,096 of 8,192 (1.1) 0 of 8,192
 The eight window macros with their clocks gated and the four queue macros draw 58.8 mW, above the
 plan's "about 52 mW": 48 mW of the specification's estimates and 10.8 mW of the macros' own
 Liberty power in the workload run. Worst paths by endpoint class at global route are in the run
-record; all classes meet, the accumulate loop by 33.3 ps and the crossbar by 40.6 ps.
+record beside F4's: all of K12's classes meet, the accumulate loop by 33.3 ps (F4: 17.8) and the
+crossbar by 40.6 ps (F4: -0.4 at that stage), as the wider column leaves room for the bank logic
+beside the file.
 
 Besides the sign-off command, the project's own checks passed on K12: the floor plan, region,
 port-register, spare-cell and scan check on the routed database with the derivative's bounds and

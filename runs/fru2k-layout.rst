@@ -238,21 +238,28 @@ macros' pins meet the column's east-west wires on M6 (37 in the committed build,
 build at eight threads); a second call from the routed wires closes them, so
 ``fru_2k/route_again.tcl`` calls it again while violations remain, at most three times more.
 
-Worst paths by endpoint class at global route, propagated clock, SS (``make grt_2k``), all met:
+Worst paths by endpoint class at global route, propagated clock, SS (``make grt_2k``; F4 from
+``make build/fru_compact/judge/f4_classes.txt``, whose rebuild gave F4's release DEF 900ba8b4...).
+K12 meets in every class; F4 misses by 0.4 ps at this stage in the crossbar and meets it once
+routed:
 
-==================== ========= ======== ============================================================
-Class                Endpoints Worst ps Path
-==================== ========= ======== ============================================================
-accumulate_loop      2,007     33.3     bank 2 read select to a file entry
-crossbar             2,193     40.6     ingress 2 read pointer to a bank queue entry's clock gate
-window_macro_inputs  765       73.8     tags slot to W2B's enable
-queue_macro_inputs   151       49.8     ingress 0 count to egress 0's low queue macro
-bank_pipeline        564       49.5     bank queue 1 head to W1B's clock gate enable
-egress               189       69.3     ingress 0 count to egress 0's output register
-counter_readout      25        68.2     counter event to egress 0's output register
-ports                1         175.1    egress 1 output register to scan_out[5]
-rest                 77        27.1     ingress 3 read pointer to the configuration decoder
-==================== ========= ======== ============================================================
+==================== ========= ========= ========= ======================================================
+Class                Endpoints F4 ps     K12 ps    K12's worst path
+==================== ========= ========= ========= ======================================================
+accumulate_loop      2,007     17.8      33.3      bank 2 read select to a file entry
+crossbar             2,193     -0.4      40.6      ingress 2 read pointer to a bank queue entry's gate
+window_macro_inputs  765       36.9      73.8      tags slot to W2B's enable
+queue_macro_inputs   151       19.9      49.8      ingress 0 count to egress 0's low queue macro
+bank_pipeline        564       42.7      49.5      bank queue 1 head to W1B's clock gate enable
+egress               189       22.1      69.3      ingress 0 count to egress 0's output register
+counter_readout      25        14.8      68.2      counter event to egress 0's output register
+ports                1         178.8     175.1     egress 1 output register to scan_out[5]
+rest                 77        38.1      27.1      ingress 3 read pointer to the configuration decoder
+==================== ========= ========= ========= ======================================================
+
+The classes count endpoints within 200 ps of failing, so their counts differ between the two
+layouts (K12's are given). K12's window macro inputs have 765 such endpoints against F4's 6: the
+macros stand 50 to 130 um from the logic that drives them, and still keep 73.8 ps.
 
 Zone fill at placement (``scripts/zone_fill.py``): the zones have no rows; the centre column is
 60.6% filled (6,194 of 10,229 um2 of rows), the south band 31.5% and all rows 49.2% (K1: 44.1%).
