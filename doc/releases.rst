@@ -31,6 +31,10 @@ SO27 Record run of K12, ``make signoff_2k                           ``SIGNOFF PA
      SIGNOFF_2K_ARGS=--record``, 25 minutes of sign-off             configuration's rows in the record
 SO28 Release run, ``signoff run signoff/fru_2k.toml --release``     ``SIGNOFF PASS``, 29 checks passed, lock 3 of
      on the working tree of b6bc58b, 26 minutes                     3, record 18 of 18
+SO29 ``make signoff ECO_SIGNOFF_ARGS=--release                      F4, F4-E1, G9 and C2 rebuilt with SO25's DEFs,
+     SIGNOFF_1200_ARGS=--release SIGNOFF_COMPACT_ARGS=--release     K12 with the release's DEF; all five
+     SIGNOFF_2K_ARGS=--release`` from a clean clone of b6bc58b with ``SIGNOFF PASS``, lock compared in each
+     an empty HOME, 2 hours 23 minutes
 K12H ``make update_handoff_2k handoff_2k``                          views checked at SS, TT and FF; pin check
                                                                     against the edge table 6 of 6; consumer test
                                                                     at 943 ps 2 of 2

@@ -87,6 +87,7 @@ SO26   Slack, electrical of K12        +70.7     0        +8.8    -            -
 SO27   Record of K12 (whole run)       +70.7     0        +8.8    -            0      8,615        fru2k-layout.rst
 SO28   Release run of K12, locked      +70.7     0        +8.8    -            0      8,615        fru2k-layout.rst
 K12H   Views of K12, consumer at 943   -         -        -       -            -      -            fru2k-layout.rst
+SO29   ``make signoff`` of 1.5, clean  +70.7     0        +8.8    21,680 trk   0      8,615        fru2k-layout.rst
 ====== =============================== ========= ======== ======= ============ ====== ============ ==========================
 
 R8, SO1, F1, SO2, SO3, F2, SO4, HM1, F3, SO5, X3, F4, SO6, SO7 and SO8 give sign-off's slack on the
@@ -164,5 +165,9 @@ the routed layout of release 1.5: its setup and hold are the flow's final report
 layout, its overflow the first global route's (3 tracks at the router's end), and its area
 sign-off's. SO26 is sign-off's slack and electrical checks alone on K12, SO27 its whole record run
 (``SIGNOFF PASS``, 28 checks), SO28 its release run at b6bc58b with the lock compared
-(``SIGNOFF PASS``, 29 checks, record 18 of 18) and K12H its views with their checks and the consumer test at 943
-ps.
+(``SIGNOFF PASS``, 29 checks, record 18 of 18), K12H its views with their checks and the consumer test at 943
+ps. SO29 is ``make signoff ECO_SIGNOFF_ARGS=--release
+SIGNOFF_1200_ARGS=--release SIGNOFF_COMPACT_ARGS=--release SIGNOFF_2K_ARGS=--release`` from a clean
+clone of b6bc58b with an empty HOME and the locked limits beside it: F4 (900ba8b4...), F4-E1
+(79e414cf...), G9 (90dd5641...) and C2 (bf756fb5...) came out with SO25's DEFs and K12 with its
+own (d3cfa0ac...), and all five ended ``SIGNOFF PASS`` with the lock compared.
