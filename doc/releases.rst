@@ -35,6 +35,9 @@ SO29 ``make signoff ECO_SIGNOFF_ARGS=--release                      F4, F4-E1, G
      SIGNOFF_1200_ARGS=--release SIGNOFF_COMPACT_ARGS=--release     K12 with the release's DEF; all five
      SIGNOFF_2K_ARGS=--release`` from a clean clone of b6bc58b with ``SIGNOFF PASS``, lock compared in each
      an empty HOME, 2 hours 23 minutes
+SO30 Release run of 78edb83, whose configuration compares the       ``SIGNOFF PASS``, 30 checks passed, lock 3 of
+     committed views with those just built, ``signoff run           3, rebuilt 10 of 10, record 18 of 18
+     signoff/fru_2k.toml --release``, 26 minutes
 K12H ``make update_handoff_2k handoff_2k``                          views checked at SS, TT and FF; pin check
                                                                     against the edge table 6 of 6; consumer test
                                                                     at 943 ps 2 of 2
@@ -44,7 +47,10 @@ Targets and results of release 1.5
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every figure below comes from layout K12 and its record run SO27 unless the row names another run.
-The release run SO28 repeated every recorded figure (record 18 of 18).
+The release run SO28 repeated every recorded figure (record 18 of 18). The configuration of the
+release commit did not yet compare the committed views with the built ones, so SO28 and SO29 did
+not; SO30, on 78edb83, which adds that comparison and changes nothing else, passed it for all ten
+files, and the views that SO29 built in the clean clone equal the committed ones byte for byte.
 
 .. list-table::
    :header-rows: 1

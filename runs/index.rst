@@ -88,6 +88,7 @@ SO27   Record of K12 (whole run)       +70.7     0        +8.8    -            0
 SO28   Release run of K12, locked      +70.7     0        +8.8    -            0      8,615        fru2k-layout.rst
 K12H   Views of K12, consumer at 943   -         -        -       -            -      -            fru2k-layout.rst
 SO29   ``make signoff`` of 1.5, clean  +70.7     0        +8.8    21,680 trk   0      8,615        fru2k-layout.rst
+SO30   Release run, views compared     +70.7     0        +8.8    -            0      8,615        fru2k-layout.rst
 ====== =============================== ========= ======== ======= ============ ====== ============ ==========================
 
 R8, SO1, F1, SO2, SO3, F2, SO4, HM1, F3, SO5, X3, F4, SO6, SO7 and SO8 give sign-off's slack on the
@@ -170,4 +171,6 @@ ps. SO29 is ``make signoff ECO_SIGNOFF_ARGS=--release
 SIGNOFF_1200_ARGS=--release SIGNOFF_COMPACT_ARGS=--release SIGNOFF_2K_ARGS=--release`` from a clean
 clone of b6bc58b with an empty HOME and the locked limits beside it: F4 (900ba8b4...), F4-E1
 (79e414cf...), G9 (90dd5641...) and C2 (bf756fb5...) came out with SO25's DEFs and K12 with its
-own (d3cfa0ac...), and all five ended ``SIGNOFF PASS`` with the lock compared.
+own (d3cfa0ac...), and all five ended ``SIGNOFF PASS`` with the lock compared. SO30 is the
+derivative's release run again on 78edb83, whose configuration adds the comparison of the committed
+views with those just built (rebuilt 10 of 10, ``SIGNOFF PASS``, 30 checks).
