@@ -243,9 +243,10 @@ Buffer depth
 
 From release 1.1 the FRU counts egress credits in a 9-bit counter, so the router's buffer for each
 egress port may hold any depth from 1 to 511 flits, which covers the chip's 256. A depth
-below four flits plus the router's credit delay is correct but lowers the egress rate, because it no
-longer covers the credit loop through the router. Release 1.0 counted in 8 bits and allowed at most
-255 flits, so a 1.0 block must not be used with the chip's 256-flit buffers.
+below 4 + d flits, with d the router's credit delay as *FRU interface*, section "Credits", defines
+it, is correct but lowers the egress rate, because it no longer covers the credit loop through the
+router. Release 1.0 counted in 8 bits and allowed at most 255 flits, so a 1.0 block must not be used
+with the chip's 256-flit buffers.
 
 Hand-off
 --------

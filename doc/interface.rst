@@ -119,13 +119,15 @@ pass the crossbar one a cycle, and the completed sum is sampled at edge t + 10. 
 
 A partial that follows another into the same slot at the next edge accumulates without a stall, so one
 bank merges one partial a cycle while its partials hit the accumulator file, and one every other cycle
-when each needs an SRAM read. A partial that reaches a slot two or three edges after the partial that
-opened it can meet the slot's write-back and take an SRAM read again. Its sum is then sampled at
-t + 9 or t + 8, still within the bound.
+when each needs an SRAM read. A flit sampled one to three edges after a partial that took a file
+entry in the same bank can wait for the bank's spare entry or for that entry's write-back. It is then
+sampled at t + 8 or t + 9, still within the bound.
 
-Egress sustains one flit an edge while the router returns credits. ``out<n>_credit`` is registered at
-the port, so a credit can be used about four edges after the flit that it answers was sent. The
-router's buffer must therefore hold at least four flits plus its own credit delay for full rate.
+Egress sustains one flit an edge while the router returns credits and both of its banks have flits
+for it. One bank sends at most four flits in five edges. ``out<n>_credit`` is registered at the port,
+so a credit can be used about four edges after the flit that it answers was sent. The router's buffer
+must therefore hold at least 4 + d flits for full rate, where d is the router's credit delay defined
+under Credits.
 
 Credits
 -------
@@ -140,7 +142,8 @@ Credits count flits. Each credit is a one-cycle pulse, and a sender's counter re
   buffer depth after reset. The FRU drives ``out<n>_valid`` only while its counter for port n is above
   0. From release 1.1 the counter is 9 bits wide, so the router's buffer for one egress port may hold
   any depth D from 1 to 511 flits. With the router stalled the FRU sends exactly D flits and stops,
-  and from a depth of four flits plus the router's credit delay up to 511 it sustains one flit an
+  and from a depth of four flits plus the router's credit delay (d, when the FRU samples the credit
+  for a flit that the router sampled at edge e at edge e + 1 + d) up to 511 it sustains one flit an
   edge. Release 1.0 counted 8 bits and allowed at most 255 flits (*FRU releases*, "Release 1.0").
 
 Reset
@@ -177,16 +180,17 @@ CONFIG_READ    Returns one COUNTERS flit on egress 0; force x bit 0 selects the 
 
 A configuration packet is taken when it reaches the head of ingress 0's buffer. From then on:
 
-1. Flits already held in the buffers of ingress 1 to 3 at that edge are older than the packet, and
-   every later flit on those ports is younger. Ingress 0 is stopped behind the packet, and younger
-   flits wait in their buffers.
+1. That edge is the one at which ingress 0 samples the packet or, behind other flits, the one at
+   which the last of them leaves the buffer. Flits that ingress 1 to 3 sampled at that edge or
+   earlier are older than the packet, and every later flit on those ports is younger. Ingress 0 is
+   stopped behind the packet, and younger flits wait in their buffers.
 2. The FRU waits until every older flit has left the bank pipelines. Older merge candidates still
    merge as usual.
 3. CONFIG_READ takes a snapshot of the counters and queues the reply for egress 0. CONFIG_WRITE that
    changes neither setting does nothing more. CONFIG_FLUSH, and CONFIG_WRITE that changes a setting,
-   write back the accumulator file and then walk all slots of the four banks in parallel (two cycles
-   a slot, at least 512 cycles, longer while egress is stalled). Each occupied slot leaves as a FLUSHED flit and is emptied. A new setting
-   applies after the walk.
+   write back the accumulator file and then walk all slots of the four banks in parallel, each bank
+   in ascending slot order (two cycles a slot, at least 512 cycles, longer while egress is stalled).
+   Each occupied slot leaves as a FLUSHED flit and is emptied. A new setting applies after the walk.
 4. The packet leaves ingress 0's buffer, its credit is returned, and all ports resume.
 
 A FLUSHED flit has type 0x1, the slot's atom ID, step tag and remaining count, and its three sums. Every
@@ -218,17 +222,17 @@ Page  Force z                                             Force y / Force x
 Where requests meet
 -------------------
 
-==================================================== ===================================================
+==================================================== ============================================================
 Case                                                 Outcome
-==================================================== ===================================================
-Flits of several ingress ports for one bank          Round-robin at the crossbar, one flit a bank a cycle
+==================================================== ============================================================
+Flits of several ingress ports for one bank          Round-robin at the crossbar, at most one flit a bank a cycle
 Flits of one ingress port                            Keep their order into each bank
 Two partials of one atom in one slot                 Merged in crossbar order; the sum does not depend on it
 Partials of two atoms for one slot                   The first to reach it opens it; the order is free
 Banks 0 and 1 (and a COUNTERS reply) for egress 0    Round-robin; the order between banks is free
 Flits of one bank                                    Leave in the order in which they left the bank pipeline
 Configuration packet against other ports' traffic    As in Configuration packets above
-==================================================== ===================================================
+==================================================== ============================================================
 
 Wide-window derivative
 ----------------------

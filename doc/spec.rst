@@ -22,8 +22,8 @@ Stage Unit                            Work in the cycle                         
 ===== =============================== ================================================================ =======
 I     Ingress skid buffers (4)        Port register, then a FIFO of ``SKID_DEPTH`` = 4 flits with      t
                                       bypass. A credit is returned when a flit leaves.
-X     4x4 crossbar                    Round robin per bank over the four heads, one flit a bank a      t + 1
-                                      cycle into a 4-entry bank queue
+X     4x4 crossbar                    Round robin per bank over the four heads, at most one flit a     t + 1
+                                      bank a cycle into a 4-entry bank queue
 B0    Bank pipeline (4)               File lookup by bank and slot. On a miss, take an entry and       t + 2
                                       start the SRAM read.
 B1    Bank pipeline                   Register the 128-bit SRAM word                                   t + 3
@@ -41,7 +41,11 @@ the second uses the whole bound, so no stage can be added anywhere on this path.
 
 B0 admits a flit only when the bank's result FIFO has room for it and for every flit already in B0 to
 B2, so B1 and B2 never stall. A stall there would lose the SRAM word, because the bank's port takes
-its next access in the following cycle. Banks 0 and 1 feed egress 0, and banks 2 and 3 feed
+its next access in the following cycle. A flit counts there until the cycle after it leaves the
+FIFO, so one bank sends at most four flits to egress in five cycles. B0 also holds the head of the
+bank queue, whatever its type, in a cycle in which a write-back uses the bank's SRAM port, in a
+cycle in which the bank has no spare entry unless the head hits the file, and when the head hits the
+entry whose write-back is chosen in that cycle. Banks 0 and 1 feed egress 0, and banks 2 and 3 feed
 egress 1. When two banks finish in the same cycle, the loser waits in its result FIFO.
 
 Accumulator file
@@ -131,17 +135,17 @@ Configuration packets arrive on ingress 0. Their formats, the counter pages and 
 ports are in *FRU interface*, sections "Configuration packets" and "Counters". A packet is handled in
 this sequence:
 
-1. The packet is decoded at the head of ingress 0's buffer, which stops behind it. The occupancy of
-   ingress 1 to 3 at that edge is counted, and those older flits continue through the crossbar.
-   Younger flits wait in their buffers.
+1. The packet is decoded at the head of ingress 0's buffer, which stops behind it. The flits that
+   ingress 1 to 3 sampled up to that edge, the edge itself included, are counted as older and
+   continue through the crossbar. Younger flits wait in their buffers.
 2. Older flits finish as usual. A merge candidate among them may still take a file entry, because
    with no allocation it could never leave B0 and the wait below would not end.
 3. When every older flit has left the bank pipelines, CONFIG_READ takes its counter snapshot and
    queues the reply for egress 0.
 4. For CONFIG_FLUSH, and for CONFIG_WRITE that changes a setting, write-backs take priority over
    reads. The walk starts once the file is empty, and covers the 256 slots of each bank in parallel,
-   reading and then clearing each one. An occupied slot leaves as a FLUSHED flit through the bank's
-   result FIFO, and the walk pauses while that FIFO is full.
+   from slot 0 upwards, reading and then clearing each one. An occupied slot leaves as a FLUSHED
+   flit through the bank's result FIFO, and the walk pauses while that FIFO is full.
 5. A new setting applies after the walk. The packet then leaves ingress 0, its credit is returned and
    all ports resume.
 
@@ -576,13 +580,13 @@ After the internal reset ends, both macros of every bank are written with empty 
 one address a cycle, so the clear takes 256 cycles as in 1.1, and the ingress credits are returned
 only when it is done.
 
-The flush walk reads and then clears each of the bank's 512 slots in turn, W<b>A's 256 first and
-then W<b>B's, the four banks in parallel. With no egress back-pressure it takes 1,024 cycles
-(1.1: 512), after the file has been written back. It pauses as in 1.1 while any bank's result FIFO
-is full, so under back-pressure it lasts until the router has taken every FLUSHED flit and the
+The flush walk reads and then clears each of the bank's 512 slots in ascending order, so W<b>A's 256
+come first and then W<b>B's, the four banks in parallel. With no egress back-pressure it takes 1,024
+cycles (1.1: 512), after the file has been written back. It pauses as in 1.1 while any bank's result
+FIFO is full, so under back-pressure it lasts until the router has taken every FLUSHED flit and the
 remaining slots are walked. A walk of a full window emits 2,048 flits, 512 from each bank, and two
-banks share each egress port, so the walk then takes at least 1,024 cycles at the egress port's
-rate of one flit a cycle. Window-enable and hash-select writes wait for the walk as in 1.1.
+banks share each egress port, so the walk then takes at least 1,024 cycles at the egress port's rate
+of one flit a cycle. Window-enable and hash-select writes wait for the walk as in 1.1.
 
 Window ownership models
 ~~~~~~~~~~~~~~~~~~~~~~~
